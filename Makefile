@@ -51,21 +51,34 @@ ci-flow:
 	  -D slice_views=build/flow/ci/dcn_slice/views --out $(SIGNOFF_OUT)/top_early
 
 # Full sign-off of every level from a clean checkout, then the project's own scripts
-# The slice's whole run must pass before the top's levels check can.
+# Every check runs even where one before it failed, so that each miss is known; the target fails at the end if any
+# check did. A flow stage that fails stops it at once.
+MISSES := build/signoff-misses.txt
+check = $(1) || echo "$(2)" >> $(MISSES)
 signoff:
+	mkdir -p build
+	rm -f $(MISSES)
 	$(FLOW) slice-final
 	$(FLOW) slice-views
-	signoff run signoff/dcn_slice.toml -j $(THREADS)
-	$(MAKE) -C tests/scan_shift LEVEL=dcn_slice DB=build/flow/dcn_slice/6_final.odb
-	LEVEL=dcn_slice FIGURES_DB=build/flow/dcn_slice/6_final.odb openroad -threads 4 -no_init -exit scripts/level_figures.tcl
-	python3 scripts/ir_hotspots.py --run build/signoff/dcn_slice --limits signoff/dcn_slice.limits.toml
+	$(call check,signoff run signoff/dcn_slice.toml -j $(THREADS),dcn_slice: signoff run)
+	$(call check,$(MAKE) -C tests/scan_shift LEVEL=dcn_slice DB=build/flow/dcn_slice/6_final.odb,dcn_slice: scan shift)
+	$(call check,LEVEL=dcn_slice FIGURES_DB=build/flow/dcn_slice/6_final.odb \
+	  openroad -threads 4 -no_init -exit scripts/level_figures.tcl,dcn_slice: level figures)
+	$(call check,python3 scripts/ir_hotspots.py --run build/signoff/dcn_slice \
+	  --limits signoff/dcn_slice.limits.toml,dcn_slice: IR hot spots)
 	$(FLOW) top-final
 	$(FLOW) top-views
-	signoff run signoff/dcn_top.toml -j $(THREADS)
-	$(MAKE) -C tests/scan_shift LEVEL=dcn_top DB=build/flow/dcn_top/6_final.odb SLICE_DB=build/flow/dcn_slice/6_final.odb
-	LEVEL=dcn_top FIGURES_DB=build/flow/dcn_top/6_final.odb openroad -threads 4 -no_init -exit scripts/level_figures.tcl
-	python3 scripts/ir_hotspots.py --run build/signoff/dcn_top --limits signoff/dcn_top.limits.toml
-	sta -no_init -exit scripts/flat_timing.tcl
+	$(call check,signoff run signoff/dcn_top.toml -j $(THREADS),dcn_top: signoff run)
+	$(call check,$(MAKE) -C tests/scan_shift LEVEL=dcn_top DB=build/flow/dcn_top/6_final.odb \
+	  SLICE_DB=build/flow/dcn_slice/6_final.odb,dcn_top: scan shift)
+	$(call check,$(MAKE) -C tests/xcheck NETLIST=final,dcn_top: four-state reset check on the final netlists)
+	$(call check,LEVEL=dcn_top FIGURES_DB=build/flow/dcn_top/6_final.odb \
+	  openroad -threads 4 -no_init -exit scripts/level_figures.tcl,dcn_top: level figures)
+	$(call check,python3 scripts/ir_hotspots.py --run build/signoff/dcn_top \
+	  --limits signoff/dcn_top.limits.toml,dcn_top: IR hot spots)
+	$(call check,sta -no_init -exit scripts/flat_timing.tcl,flat timing)
+	@if [ -s $(MISSES) ]; then echo "Checks that did not pass:"; cat $(MISSES); exit 1; fi
+	@echo "Every level and check passed"
 
 # Hand-off views of both levels
 views:

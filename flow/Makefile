@@ -104,6 +104,8 @@ BUMP_SOURCE ?= 6_final.odb
 stage-bumps: | $(LEVEL_DIR)/$(BUMP_SOURCE)
 	openroad -python -exit $(PROJECT_DIR)/scripts/bump_map.py --odb $(LEVEL_DIR)/$(BUMP_SOURCE) \
 	  --map $(LEVEL_DIR)/bump_map.csv --sources $(LEVEL_DIR)/power_sources.toml 2>&1 | tee $(LEVEL_DIR)/logs/bumps.log
+	diff $(PROJECT_DIR)/signoff/$(LEVEL).power.toml $(LEVEL_DIR)/power_sources.toml || \
+	  { echo "The bump sources differ from signoff/$(LEVEL).power.toml: copy them there if the outline changed"; exit 1; }
 
 $(LEVEL_DIR)/3_pdn.odb:
 	$(MAKE) -f $(FLOW_DIR)/Makefile stage-pdn

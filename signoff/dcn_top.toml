@@ -1,4 +1,4 @@
-include = "signoff/dcn_top.limits.toml"
+include = ["signoff/dcn_top.limits.toml", "signoff/dcn_top.power.toml"]
 design = "designs/dcn_top.json"
 
 [vars]

@@ -4,30 +4,72 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 
 set reports $::env(STAGE_REPORTS)
 
+# Find a net or an instance by the name that the router prints
+# The router writes bus bits with escaped brackets, as the database may or may not store them.
+proc find_named {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
+# Take a signal net's wires out
+proc unroute {net} {
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return 0
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return 1
+}
+
 # Collect the signal nets that the router's markers name
-# Each marker lists its sources as net:NAME; supply nets are left alone.
 set marker_file [open $reports/route_drc.rpt]
 set markers [read $marker_file]
 close $marker_file
 set nets {}
 foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-  set net [$block findNet [string map {\\ {}} $name]]
+  set net [find_named Net $name]
   if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
     lappend nets $net
   }
 }
 puts "Route repair: [regexp -all {violation type} $markers] markers on [llength $nets] signal nets"
-
-# Take those nets' wires out and route them again on their guides
-if {[llength $nets]} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
-  puts "Route repair: [drt::detailed_route_num_drvs] violations left"
+foreach net $nets {
+  puts "Route repair: rerouting [$net getName]"
+  unroute $net
 }
+
+# Route again on the old guides
+# On a routed block the router can stop with DRT-1231 on a pin whose net was not touched, since the wires around
+# it block every access point. That net's wires come out too, and the router starts again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+# The router's messages are caught to read the pin's name, and printed after each attempt.
+set attempt 1
+while 1 {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  if {!$failed} {
+    break
+  }
+  puts $output
+  if {$attempt >= 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output match inst_name pin_name]} {
+    error "Route repair stopped: $message"
+  }
+  set inst [find_named Inst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || ![unroute [$iterm getNet]]} {
+    error "Route repair: no signal net on $inst_name/$pin_name"
+  }
+  puts "Route repair: rerouting [[$iterm getNet] getName] for the blocked pin $inst_name/$pin_name"
+  incr attempt
+}
+puts $output
+puts "Route repair: [drt::detailed_route_num_drvs] violations left"
 
 write_db $::env(STAGE_OUTPUT)
