@@ -16,3 +16,6 @@ slice-route-1,35891e8,dcn_slice,detailed route,,,,,3,,,converged to 3 markers (M
 top-route-1,35891e8,dcn_top,detailed route,,,,,,,,DRT-0073 no access point for bist_busy of every slice; slices moved onto the top's tracks
 top-route-2,35891e8,dcn_top,detailed route,,,,,,,,DRT-0255 on 3 M6 pins of the mirrored south-east slice; also with the spine straps 2 um clear
 top-route-3,35891e8,dcn_top,detailed route,,,,,42,,,second M6 track pattern through the south slices' pins; 5546 to 42 markers in 5 rounds; stopped with the machine out of memory
+slice-route-2,3c055fd,dcn_slice,detailed route,,,,,3,,,rounds capped at 20; alone on 8 threads; 49 min; peak 32.6 GB; 3 markers (M3 spacing to VSS; M4 read data to each bank's SRAM pin)
+slice-eco-1,3c055fd,dcn_slice,route repair,,,,,,,,found 1 of 3 marker nets (escaped bus names); stopped on DRT-1231 at an untouched scan-enable pin
+slice-eco-3,72e0103,dcn_slice,route repair,,,,,3,,,3 marker nets and the blocked pin's net rerouted; the same 3 markers came back at the same places; 21 min

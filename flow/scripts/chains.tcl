@@ -201,9 +201,12 @@ proc clock_leaf {inst} {
   expr {$net eq "NULL" ? "" : [$net getName]}
 }
 
-# Return the input of the buffer, between a chain's last flop and its scan_out port, that the last flop's net drives.
+# Return the input of the buffer that drives scan_out, once the walk back through buffers reaches the last flop's net
+# Only that buffer is moved to the new tail. A buffer further back can also drive mission logic, and moving its
+# input would change the function.
 proc chain_output_input {block index tail_net} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set port_input ""
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -215,8 +218,11 @@ proc chain_output_input {block index tail_net} {
       return ""
     }
     set input [$driver findITerm A]
+    if {$port_input eq ""} {
+      set port_input $input
+    }
     if {[$input getNet] eq $tail_net} {
-      return $input
+      return $port_input
     }
     set net [$input getNet]
   }
