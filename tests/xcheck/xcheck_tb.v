@@ -75,9 +75,19 @@ module xcheck_tb;
     .scan_out       (scan_out)
   );
 
-  wire [15:0] controls = {s_tile_tready, s_wgt_tready, s_off_tready, m_res_tvalid, m_res_tlast, s_axil_awready,
+  // Take the slices' busy outputs from their ports
+  // The RTL conversion flattens the hierarchy, so there a slice's port is a net named after its instance path.
+`ifdef NETLIST
+  wire [3:0] slice_busy = {dut.u_slice3.bist_busy, dut.u_slice2.bist_busy, dut.u_slice1.bist_busy,
+                           dut.u_slice0.bist_busy};
+`else
+  wire [3:0] slice_busy = {dut.\u_slice3.bist_busy , dut.\u_slice2.bist_busy , dut.\u_slice1.bist_busy ,
+                           dut.\u_slice0.bist_busy };
+`endif
+
+  wire [19:0] controls = {s_tile_tready, s_wgt_tready, s_off_tready, m_res_tvalid, m_res_tlast, s_axil_awready,
                           s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid,
-                          irq, pt_out_valid};
+                          irq, pt_out_valid, slice_busy};
 
   integer edges;
   integer checked;
@@ -99,6 +109,16 @@ module xcheck_tb;
     end
   end
 
+  // Name a control output at the first edge on which it is unknown
+  reg [19:0] reported;
+
+  task report_unknown(input integer index, input [8*20-1:0] name, input [1:0] value);
+    if (^value === 1'bx && !reported[index]) begin
+      reported[index] = 1'b1;
+      $display("xcheck: %0s is unknown from %0.1f ns, edge %0d", name, $realtime, edges);
+    end
+  endtask
+
   // Check every control output at each core edge once the resets have acted
   always @(posedge core_clk) begin
     edges = edges + 1;
@@ -106,11 +126,24 @@ module xcheck_tb;
       checked = checked + 1;
       if (^controls === 1'bx) begin
         unknown = unknown + 1;
-        $display("edge %0d: unknown control output, tready tile %b wgt %b off %b, m_res tvalid %b tlast %b,",
-                 edges, s_tile_tready, s_wgt_tready, s_off_tready, m_res_tvalid, m_res_tlast);
-        $display("  awready %b wready %b bresp %b bvalid %b arready %b rresp %b rvalid %b irq %b pt_out_valid %b",
-                 s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp,
-                 s_axil_rvalid, irq, pt_out_valid);
+        report_unknown(0, "s_tile_tready", s_tile_tready);
+        report_unknown(1, "s_wgt_tready", s_wgt_tready);
+        report_unknown(2, "s_off_tready", s_off_tready);
+        report_unknown(3, "m_res_tvalid", m_res_tvalid);
+        report_unknown(4, "m_res_tlast", m_res_tlast);
+        report_unknown(5, "s_axil_awready", s_axil_awready);
+        report_unknown(6, "s_axil_wready", s_axil_wready);
+        report_unknown(7, "s_axil_bresp", s_axil_bresp);
+        report_unknown(8, "s_axil_bvalid", s_axil_bvalid);
+        report_unknown(9, "s_axil_arready", s_axil_arready);
+        report_unknown(10, "s_axil_rresp", s_axil_rresp);
+        report_unknown(11, "s_axil_rvalid", s_axil_rvalid);
+        report_unknown(12, "irq", irq);
+        report_unknown(13, "pt_out_valid", pt_out_valid);
+        report_unknown(14, "u_slice0 bist_busy", slice_busy[0]);
+        report_unknown(15, "u_slice1 bist_busy", slice_busy[1]);
+        report_unknown(16, "u_slice2 bist_busy", slice_busy[2]);
+        report_unknown(17, "u_slice3 bist_busy", slice_busy[3]);
       end
     end
   end
@@ -120,6 +153,7 @@ module xcheck_tb;
     edges = 0;
     checked = 0;
     unknown = 0;
+    reported = 0;
     core_rst_n = 1;
     axil_rst_n = 1;
     $display("xcheck: idle inputs, both resets from edge 4");
