@@ -19,3 +19,8 @@ top-route-3,35891e8,dcn_top,detailed route,,,,,42,,,second M6 track pattern thro
 slice-route-2,3c055fd,dcn_slice,detailed route,,,,,3,,,rounds capped at 20; alone on 8 threads; 49 min; peak 32.6 GB; 3 markers (M3 spacing to VSS; M4 read data to each bank's SRAM pin)
 slice-eco-1,3c055fd,dcn_slice,route repair,,,,,,,,found 1 of 3 marker nets (escaped bus names); stopped on DRT-1231 at an untouched scan-enable pin
 slice-eco-3,72e0103,dcn_slice,route repair,,,,,3,,,3 marker nets and the blocked pin's net rerouted; the same 3 markers came back at the same places; 21 min
+slice-final-1,72e0103,dcn_slice,final,+17.7,0,+5.1,,3,9275,,signoff SS func setup and FF hold on its own extraction; netlist not equivalent (chain reorder moved a shared buffer)
+slice-signoff-1,72e0103,dcn_slice,sign-off,+17.7,0,+5.1,,3,,,DRC and LVS clean; equiv rtl gatesim fail on 7 lane 7 registers; power and ir not run; 3 routing markers
+slice-equiv-bisect,72e0103,dcn_slice,equivalence,,,,,,,,placed database equivalent; clock tree and global route databases not
+top-equiv-cts,72e0103,dcn_top,equivalence,,,,,,,,clock tree database differs on u_slice1/tile_data[29]; same cause
+slice-equiv-fixed,697d5c2,dcn_slice,equivalence,,,,,,,,global route database after the fixed reorder is equivalent
