@@ -60,7 +60,7 @@ signoff:
 	rm -f $(MISSES)
 	$(FLOW) slice-final
 	$(FLOW) slice-views
-	$(call check,signoff run signoff/dcn_slice.toml -j $(THREADS),dcn_slice: signoff run)
+	$(call check,signoff run signoff/dcn_slice.toml -j $(THREADS) --record,dcn_slice: signoff run)
 	$(call check,$(MAKE) -C tests/scan_shift LEVEL=dcn_slice DB=build/flow/dcn_slice/6_final.odb,dcn_slice: scan shift)
 	$(call check,LEVEL=dcn_slice FIGURES_DB=build/flow/dcn_slice/6_final.odb \
 	  openroad -threads 4 -no_init -exit scripts/level_figures.tcl,dcn_slice: level figures)
@@ -68,7 +68,7 @@ signoff:
 	  --limits signoff/dcn_slice.limits.toml,dcn_slice: IR hot spots)
 	$(FLOW) top-final
 	$(FLOW) top-views
-	$(call check,signoff run signoff/dcn_top.toml -j $(THREADS),dcn_top: signoff run)
+	$(call check,signoff run signoff/dcn_top.toml -j $(THREADS) --record,dcn_top: signoff run)
 	$(call check,$(MAKE) -C tests/scan_shift LEVEL=dcn_top DB=build/flow/dcn_top/6_final.odb \
 	  SLICE_DB=build/flow/dcn_slice/6_final.odb,dcn_top: scan shift)
 	$(call check,$(MAKE) -C tests/xcheck NETLIST=final,dcn_top: four-state reset check on the final netlists)
