@@ -152,9 +152,13 @@ $(LEVEL_DIR)/6_3_route.odb:
 	$(MAKE) -f $(FLOW_DIR)/Makefile stage-route
 
 # Route again the nets of the markers that the router left
+# Where the repair gives up, the routed database goes on with its markers, which sign-off's routing check reports.
+ROUTE_REPAIR_ATTEMPTS ?= 2
 stage-eco: export CLOCK_TREE_BUILT := 1
+stage-eco: export ROUTE_REPAIR_ATTEMPTS := $(ROUTE_REPAIR_ATTEMPTS)
 stage-eco: | $(LEVEL_DIR)/6_3_route.odb
-	$(call stage,$(FLOW_DIR)/scripts/eco_route.tcl,6_3_route.odb,6_4_eco.odb)
+	$(call stage,$(FLOW_DIR)/scripts/eco_route.tcl,6_3_route.odb,6_4_eco.odb) || \
+	  { echo "Route repair gave up: the routed database goes on unrepaired"; cp $(LEVEL_DIR)/6_3_route.odb $(LEVEL_DIR)/6_4_eco.odb; }
 
 $(LEVEL_DIR)/6_4_eco.odb:
 	$(MAKE) -f $(FLOW_DIR)/Makefile stage-eco

@@ -47,7 +47,8 @@ foreach net $nets {
 
 # Route again on the old guides
 # On a routed block the router can stop with DRT-1231 on a pin whose net was not touched, since the wires around
-# it block every access point. That net's wires come out too, and the router starts again.
+# it block every access point. That net's wires come out too, and the router starts again, up to
+# ROUTE_REPAIR_ATTEMPTS times: each new start has met another blocked pin.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 # The router's messages are caught to read the pin's name, and printed after each attempt.
 set attempt 1
@@ -59,7 +60,7 @@ while 1 {
     break
   }
   puts $output
-  if {$attempt >= 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output match inst_name pin_name]} {
+  if {$attempt >= $::env(ROUTE_REPAIR_ATTEMPTS) || ![regexp {Pin (\S+)/(\S+) does not have access point} $output match inst_name pin_name]} {
     error "Route repair stopped: $message"
   }
   set inst [find_named Inst $inst_name]
