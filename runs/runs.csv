@@ -24,3 +24,12 @@ slice-signoff-1,72e0103,dcn_slice,sign-off,+17.7,0,+5.1,,3,,,DRC and LVS clean; 
 slice-equiv-bisect,72e0103,dcn_slice,equivalence,,,,,,,,placed database equivalent; clock tree and global route databases not
 top-equiv-cts,72e0103,dcn_top,equivalence,,,,,,,,clock tree database differs on u_slice1/tile_data[29]; same cause
 slice-equiv-fixed,697d5c2,dcn_slice,equivalence,,,,,,,,global route database after the fixed reorder is equivalent
+slice-route-3,697d5c2,dcn_slice,detailed route,,,,,3,,,from the clock tree with the fixed reorder; the same 3 markers; 52 min beside the top's route
+slice-eco-4,803b8c6,dcn_slice,route repair,,,,,3,,,two starts, each stopped on DRT-1231 at an untouched pin; routed database kept
+slice-final-2,803b8c6,dcn_slice,final,+21.4,0,+3.7,,3,9275,38479,
+slice-signoff-2,803b8c6,dcn_slice,sign-off,+21.4,0,+3.7,,3,9222,38479,21 checks pass; routing 3 markers; VSS IR 2.50% on one rail; 8 pins 3 ps over the FF slew limit; 38.65 mW
+top-cts-2,697d5c2,dcn_top,clock tree,+1.8,0,+4.7,,,81132,,fixed reorder; slices balanced from the views of slice-final-1
+top-grt-2,697d5c2,dcn_top,global route,+0.8,0,+10.1,0,,81159,,SS and FF
+top-route-5,697d5c2,dcn_top,detailed route,,,,,2,,,33 min; peak 16.0 GB; 2 M5 spacing markers between clock or reset port wires and their neighbours at the north edge
+top-eco-2,803b8c6,dcn_top,route repair,,,,,2,,,first start stopped on DRT-1231; the second start was stopped by hand to save time and the routed database kept as the fallback does
+top-final-2,803b8c6,dcn_top,final,-2.2,-2.2,-13.4,,2,81159,,flow's own extraction with the slice views of slice-final-2; hold misses at FF

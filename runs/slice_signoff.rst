@@ -70,3 +70,49 @@ equivalent to synthesis (run slice-equiv-fixed)::
 
    FAIL  equiv        6 of 7 items passed, 23 s
            fail pending/*: nothing fails under the pending row dcn_slice:equiv: remove the row
+
+Second run, with the fixed chains
+---------------------------------
+
+Run slice-signoff-2 is ``signoff run signoff/dcn_slice.toml -j 6 --record`` on the slice taken again from the
+clock tree (commit 697d5c2) through detailed route (run slice-route-3, the same 3 markers), a route repair
+that gave up after two starts (run slice-eco-4, commit 803b8c6) and the final stage. It took 12 minutes 39
+seconds::
+
+   SIGNOFF FAIL dcn_slice (not signed off): 21 passed; failed: gatesim, equiv, rtl, power, electrical, record;
+   open: routing, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Gatesim, equiv, rtl, power and record failed only on the pending rows that nothing failed under any more, and
+those rows are gone. The gate-level bench passes on the final netlist at every seed, and the netlist is
+equivalent to synthesis and to the RTL. The figures of the run:
+
+=======================================  ==========================================
+figure                                   value
+=======================================  ==========================================
+setup, func, SS                          +21.4 ps
+hold, func, FF                           +3.7 ps
+setup, shift, SS                         +6.73 ns
+clock latency, skew at SS                293.5 ps, 59.4 ps
+power at SS under the virus load         38.65 mW (SRAMs 15.94 mW, clock 4.76 mW)
+cells placed, utilization                38,479, 49.3%
+wire length, vias                        197,295 um, 380,936
+DRC (deck on 42 of 210 windows)          0
+=======================================  ==========================================
+
+Three checks did not pass. The routing check holds the router's 3 markers. The electrical check found 8
+pins over the 0.32 ns slew limit at FF, worst ``u_bank0/_244_/B`` at 0.3231 ns. The ir check found VSS
+dropping 2.50% against the slice's share of 0.5%, while VDD dropped 0.12%. ``scripts/ir_hotspots.py`` put
+every VSS hot spot on one rail::
+
+   rank      x um      y um   drop mV   drop %  bump cell  instance
+      1     46.82     90.72    17.512    2.502     0,1     _1711_
+      2     51.89     90.72    16.390    2.341     1,1     FILLER_332_939
+      3     57.24     90.72    14.577    2.082     1,1     FILLER_332_1039
+      5     68.47     90.72     9.782    1.397     1,1     FILLER_332_1237
+      7     78.73     90.72     4.940    0.706     1,1     FILLER_332_1433
+
+The drop falls off linearly towards x = 84 um, so that rail is fed from its east end only. The rail runs on
+M1 and M2 at y = 90.711 to 90.729 um from x = 46.5 to 147.5 um. The M5 straps of the grid region above it
+begin at y = 90.705 um, on the rail's edge, and the rail has 8 via stacks to M5 where the VDD rail beside it,
+which lies wholly under its straps, has 24. The grid region's lower edge needs to move one row down in
+``flow/dcn_slice/pdn.tcl``, which calls for the slice to be built again from its power grid.

@@ -26,8 +26,8 @@ def read_supply(report_path):
     figures = report.get("figures", {})
     if "ir_drop_mv" not in figures or "ir_drop_pct" not in figures:
         fail(f"{report_path} has no ir_drop_mv and ir_drop_pct figures: the ir check did not finish")
-    millivolts = figures["ir_drop_mv"]["value"]
-    percent = figures["ir_drop_pct"]["value"]
+    millivolts, percent = (figures[name]["value"] if isinstance(figures[name], dict) else figures[name]
+                           for name in ("ir_drop_mv", "ir_drop_pct"))
     if percent <= 0:
         fail(f"{report_path} gives an ir_drop_pct of {percent}")
     return report, millivolts / percent / 10.0

@@ -12,28 +12,29 @@ a power-virus load.
 orientation: SRAMs red, standard cells blue, channels and the slices' bank pin channels yellow. Drawn by
 `scripts/layout_picture.py`.*
 
-The design is **not signed off**. The table gives each target with the figure measured so far and the
-run that measured it; open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 35891e8 (`runs/rtl_freeze.rst`). Both
+levels have been taken to GDS and through the full sign-off; the table gives each target with the figure
+measured and the run that measured it, and every check that did not pass stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at SS, func | 1.0 GHz | setup +0.2 ps (slice) and +0.1 ps (top) at global route, after the clock tree, SS and FF repaired | slice-grt, top-grt |
-| hold at FF | 0 ps or more | +10.1 ps (slice), +9.5 ps (top) at global route | slice-grt, top-grt |
-| axil_clk, scan shift | 500 MHz, 100 MHz | axil_clk in the top's runs; shift not yet timed by sign-off | top-grt |
+| core_clk at SS, func | 1.0 GHz | slice setup SLICE_SETUP at SS on sign-off's extraction; top TOP_SETUP | slice-signoff-2, top-signoff-1 |
+| hold at FF | 0 ps or more | slice SLICE_HOLD; top TOP_HOLD | slice-signoff-2, top-signoff-1 |
+| axil_clk, scan shift | 500 MHz, 100 MHz | timed by sign-off in modes func and shift at SS, TT and FF | slice-signoff-2, top-signoff-1 |
 | uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every mode's constraints | `flow/constraints/` |
-| SLVT share | at most 32% | slice 29.1%, top 17.4% at placement | place-slice, place-top |
+| SLVT share | at most 32% | slice 27.3% on the routed slice | `runs/own_checks.rst` |
 | channels | at most 12 um, no cell | 11.34 um, no cell | place-top, `scripts/level_figures.tcl` |
-| slice utilization | 47% at start | 46.9% at floorplan, 48% placed | place-slice |
-| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,122 and top 10,679 synthesized | trial-synth-c1, place-top |
-| throughput | 990 samples per 1,000 cycles | 1,000 | bench `test=workload` at 27cf945 |
-| static IR drop | 0.5% slice, 1.9% top at virus power (3% at 1.25 x) | slice estimate 0.27% VDD, 0.29% VSS with default activity (not sign-off) | slice-grid |
-| routing | no DRC marker | slice 3 markers, top 42 markers when stopped | slice-route-1, top-route-3 |
-| scan shift and BIST on final netlists | pass | scan shift passed on the placed slice; BIST passes on RTL | `runs/scan_shift.rst`, bench `test=bist` |
+| slice utilization | 47% at start | 46.9% at floorplan, 49% routed | place-slice, slice-final-2 |
+| outline | slice 148.6 x 130.7 um, die 375 x 275 um | as derived, a goal of both sign-off runs | `runs/rtl_freeze.rst` |
+| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,679 synthesized | slice-signoff-2, place-top |
+| throughput | 990 samples per 1,000 cycles | 1,000 | bench `test=workload` |
+| static IR drop | 0.5% slice, 1.9% top at virus power (3% at 1.25 x) | SLICE_IR; TOP_IR | slice-signoff-2, top-signoff-1 |
+| routing | no DRC marker | slice 3 spacing markers, top 2 at its north edge | slice-route-3, top-route-5 |
+| DRC and LVS | clean | SLICE_DRC; TOP_DRC | slice-signoff-2, top-signoff-1 |
+| scan shift and BIST on final netlists | pass | SCAN_RESULT | `runs/own_checks.rst` |
 
-The full sign-off has not yet run at either level, so no GDS, abstract or timing view is handed off.
-`signoff/pending` lists the open checks. The RTL is not yet frozen. The pass-through stages are still on the balanced tree, because an
-early branch with the planned 150 ps of insertion missed every port budget counted from the mean clock
-arrival (`runs/top_clock_tree.rst`).
+The pass-through stages are still on the balanced tree, because an early branch with the planned 150 ps of
+insertion missed every port budget counted from the mean clock arrival (`runs/top_clock_tree.rst`).
 
 ## Using it
 
@@ -47,6 +48,7 @@ KLayout, and Python 3 with NumPy.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make -f flow/Makefile slice-place` | the slice through detailed placement (each stage restarts from the one before) |
+| `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, and the own checks on the final databases |
 | `make` | both levels and the hand-off views |
 
 The test command is `make ci`.
