@@ -13,7 +13,17 @@ check_supplies $block {VDD VSS}
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
 write_db $::env(STAGE_OUTPUT)
 write_def $final.def
-set physical_only [lmap master [get_lib_cells -quiet {*/FILLER* */DECAP* */TAPCELL*}] {get_name $master}]
+# Leave out fill, decap and tap cells, which have no logic; the database's masters are matched, since the
+# Liberty views name no decap or tap cell.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]] ||
+        [string match {TAPCELL*} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
 write_verilog -remove_cells $physical_only $final.v
 
 # Extract, with the kit's one set of rules for both corners
