@@ -22,11 +22,46 @@ script                        bad input                                         
                                                                                          (``runs/scan_shift.rst``)
 ============================  =========================================================  ==============================
 
-Slice figures
+Runs on the final databases
+---------------------------
+
+====================================  ==============================================  ===============================
+check                                 databases                                       result
+====================================  ==============================================  ===============================
+scan shift, slice                     slice-final-2                                   SCAN PASS, 4 chains of 734 to 735
+scan shift, top                       top-final-2 with slice-final-2                  SCAN PASS, 14,327 of 14,327
+                                                                                      flops on 20 chains
+four-state reset, netlists            sign-off's netlists of both runs                XCHECK PASS, 73 edges, 0 unknown
+flat timing                           sign-off's netlists and extraction of both      FAIL, -68.0 ps setup and
+                                                                                      -64.4 ps hold at SS in func
+IR hot spots, slice                   slice-signoff-2                                 FAIL, VSS 2.50%
+IR hot spots, top                     top-signoff-1                                   FAIL, VDD 5.15%, VSS 5.26%
+level figures, slice and top          slice-final-2, top-final-2                      PASS
+====================================  ==============================================  ===============================
+
+The four-state check first ran on the flow's own final netlists and stopped at elaboration, with no model
+for the fill, decap and tap cells that the final stage had left in them. The final stage now leaves them out;
+the check then ran on the netlists that sign-off writes from the same databases, which hold no such cells.
+The top's own chains stay uneven (142 to 811 flops), since each runs in one clock domain.
+
+Level figures
 -------------
 
-``scripts/level_figures.tcl`` on the final database of run slice-final-1 (SS, clock wires estimated from
-placement)::
+``scripts/level_figures.tcl`` on the final database of the top (run top-final-2, SS, clock wires estimated
+from placement)::
+
+   PASS SLVT: 2157 of 15555 standard cells, 13.9% (limit 32%), LVT 5637, RVT 7761
+   PASS channel u_slice2-u_slice0: 11.26 um wide (limit 12 um), 131.78 to 143.04 um in y, 0 standard cells inside
+   PASS channel u_slice3-u_slice1: 11.26 um wide (limit 12 um), 131.78 to 143.04 um in y, 0 standard cells inside
+   Clock core_clk at 2435 registers: insertion 425.5 to 506.4 ps, mean 476.0 ps, skew 81.0 ps
+   Clock core_clk at 8 macros: insertion 110.4 to 478.8 ps, mean 305.0 ps, skew 368.3 ps
+   Clock axil_clk at 144 registers: insertion 562.1 to 572.5 ps, mean 565.1 ps, skew 10.5 ps
+   LEVEL FIGURES PASS
+
+The macros' spread at the top counts the slices at their clock pins; each slice adds its own insertion
+inside.
+
+On the final database of run slice-final-1 (SS, clock wires estimated from placement)::
 
    PASS SLVT: 10516 of 38480 standard cells, 27.3% (limit 32%), LVT 7024, RVT 20940
    Clocks: 635 tree buffers, parasitics estimated from placement

@@ -33,3 +33,5 @@ top-grt-2,697d5c2,dcn_top,global route,+0.8,0,+10.1,0,,81159,,SS and FF
 top-route-5,697d5c2,dcn_top,detailed route,,,,,2,,,33 min; peak 16.0 GB; 2 M5 spacing markers between clock or reset port wires and their neighbours at the north edge
 top-eco-2,803b8c6,dcn_top,route repair,,,,,2,,,first start stopped on DRT-1231; the second start was stopped by hand to save time and the routed database kept as the fallback does
 top-final-2,803b8c6,dcn_top,final,-2.2,-2.2,-13.4,,2,81159,,flow's own extraction with the slice views of slice-final-2; hold misses at FF
+top-signoff-1,803b8c6,dcn_top,sign-off,-12.7,-20.2,-13.4,,,,15555,24 min; IR 5.26%; 39670 DRC markers at the north edge; 2 LVS shorts; 101 slew misses; function and equivalence pass; 182.0 mW
+flat-timing-1,aa95248,both,flat timing,-68.0,-581.7,-64.4,,,,,func SS; hold -37.0 at FF; shift SS hold -38.6

@@ -6,9 +6,9 @@ and returns 32-bit sums. It is built in ASAP7 for 1.0 GHz at the slow corner as 
 with four hardened slices, `dcn_slice`, and 24 SRAM macros. Its main sign-off item is static IR drop under
 a power-virus load.
 
-![dcn_top placed, with its four slices drawn in place](doc/images/dcn_top_placed.png)
+![dcn_top routed, with its four slices drawn in place](doc/images/dcn_top_final.png)
 
-*The placed top (run place-top) with each slice's placement (run place-slice) drawn in its
+*The routed top (run top-final-2) with each slice's final placement (run slice-final-2) drawn in its
 orientation: SRAMs red, standard cells blue, channels and the slices' bank pin channels yellow. Drawn by
 `scripts/layout_picture.py`.*
 
@@ -18,23 +18,36 @@ measured and the run that measured it, and every check that did not pass stands 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at SS, func | 1.0 GHz | slice setup SLICE_SETUP at SS on sign-off's extraction; top TOP_SETUP | slice-signoff-2, top-signoff-1 |
-| hold at FF | 0 ps or more | slice SLICE_HOLD; top TOP_HOLD | slice-signoff-2, top-signoff-1 |
+| core_clk at SS, func | 1.0 GHz | slice +21.4 ps; top -12.7 ps on 3 pass-through outputs; flat -68.0 ps | slice-signoff-2, top-signoff-1 |
+| hold at FF | 0 ps or more | slice +3.7 ps; top -7.2 ps at FF and -13.4 ps at SS; flat -64.4 ps at SS | slice-signoff-2, top-signoff-1 |
 | axil_clk, scan shift | 500 MHz, 100 MHz | timed by sign-off in modes func and shift at SS, TT and FF | slice-signoff-2, top-signoff-1 |
 | uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every mode's constraints | `flow/constraints/` |
-| SLVT share | at most 32% | slice 27.3% on the routed slice | `runs/own_checks.rst` |
-| channels | at most 12 um, no cell | 11.34 um, no cell | place-top, `scripts/level_figures.tcl` |
+| SLVT share | at most 32% | slice 27.3%, top 13.9%, routed | `runs/own_checks.rst` |
+| channels | at most 12 um, no cell | 11.26 um, no cell | top-final-2, `runs/own_checks.rst` |
 | slice utilization | 47% at start | 46.9% at floorplan, 49% routed | place-slice, slice-final-2 |
 | outline | slice 148.6 x 130.7 um, die 375 x 275 um | as derived, a goal of both sign-off runs | `runs/rtl_freeze.rst` |
 | cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,679 synthesized | slice-signoff-2, place-top |
 | throughput | 990 samples per 1,000 cycles | 1,000 | bench `test=workload` |
-| static IR drop | 0.5% slice, 1.9% top at virus power (3% at 1.25 x) | SLICE_IR; TOP_IR | slice-signoff-2, top-signoff-1 |
-| routing | no DRC marker | slice 3 spacing markers, top 2 at its north edge | slice-route-3, top-route-5 |
-| DRC and LVS | clean | SLICE_DRC; TOP_DRC | slice-signoff-2, top-signoff-1 |
-| scan shift and BIST on final netlists | pass | SCAN_RESULT | `runs/own_checks.rst` |
+| static IR drop | 0.5% slice, 1.9% top at virus power (3% at 1.25 x) | slice VDD 0.12%, VSS 2.50% on one rail; top 5.15% VDD, 5.26% VSS | slice-signoff-2, top-signoff-1 |
+| routing | no DRC marker | slice 3 spacing markers; top 2 router markers at its north edge, not counted by sign-off | slice-signoff-2, top-route-5 |
+| DRC and LVS | clean | slice DRC and LVS clean; top 39,670 M4 DRC markers at its north edge and 2 LVS shorts | slice-signoff-2, top-signoff-1 |
+| scan shift and BIST on final netlists | pass | scan shift passes on both final netlists (14,327 flops on 20 chains); the four-state reset check passes on them | `runs/own_checks.rst` |
 
-The pass-through stages are still on the balanced tree, because an early branch with the planned 150 ps of
-insertion missed every port budget counted from the mean clock arrival (`runs/top_clock_tree.rst`).
+The slice passes 21 of sign-off's checks, among them the gate-level bench, equivalence, timing in both
+modes at every corner, DRC and LVS (`runs/slice_signoff.rst`). Its VSS grid misses one rail's vias, 8 pins
+are 3 ps over the slew limit at FF, and 3 router markers stay. The top passes function, equivalence, grid
+and constraint checks, and misses IR drop, timing, slew, DRC and LVS (`runs/top_signoff.rst`). Flat timing
+across the hierarchy misses, since the top's tree was balanced to an earlier slice route than the one it
+holds. The pass-through stages are still on the balanced tree, because an early branch with the planned
+150 ps of insertion missed every port budget counted from the mean clock arrival
+(`runs/top_clock_tree.rst`). `make signoff` writes the hand-off views (GDS, LEF, Liberty by corner, netlist,
+SPEF, SDC, bump map) to `build/handoff/` in a first form.
+
+The project's own checks (`runs/own_checks.rst`) cover what the sign-off command doesn't: a scan shift
+simulation through every chain, a four-state reset simulation of the final netlists in Icarus, flat timing
+across the hierarchy in sta, the level figures (SLVT share, channels, clock insertion and skew), the ten
+worst IR hot spots, the bump map and the floorplan check. Neither level's SDC limits clock-path slew, so no
+clock-pin slew script is needed; sign-off's clocks check reads every clock pin's slew.
 
 ## Using it
 
