@@ -7,8 +7,9 @@ off, what the block expects from the chip around it, and what is not yet signed 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout into ``build/handoff/``. None of them is committed, and
-none has yet been built from a routed layout, because detailed routing is still open at both levels.
+``make signoff`` builds every view from a clean checkout into ``build/handoff/``. None of them is committed.
+The first set came from the routed layouts of runs slice-final-2 and top-final-2, which do not pass
+sign-off, so take them as a first form for floorplanning and early timing only.
 
 .. list-table::
    :header-rows: 1
@@ -23,23 +24,21 @@ none has yet been built from a routed layout, because detailed routing is still 
      - ``dcn_top.lef``
      - pins on M4 to M7, obstructions up to M7, supply pins on M9
    * - timing
-     - ``dcn_top_slow.lib``, ``dcn_top_fast.lib``
-     - SS 0.63 V 100 C and FF corners, each written in a session of its own
+     - ``dcn_top_slow.lib``, ``dcn_top_typical.lib``, ``dcn_top_fast.lib``
+     - SS, TT and FF, each written in a session of its own, from constraints without port drivers
    * - netlist
      - ``dcn_top.v``
-     - the routed netlist with the slices as blocks, and ``dcn_slice.v``
+     - the routed netlist with the slices as blocks; fill, decap and tap cells are left out from the next
+       run on, while the first set still holds them
    * - parasitics
-     - ``dcn_top_slow.spef``, ``dcn_top_fast.spef``
-     - extracted from the routed layout of each level
+     - ``dcn_top.spef``
+     - extracted from the routed top with the kit's one set of rules, which serves every corner
    * - constraints
-     - ``dcn_top.func.sdc``, ``dcn_top.shift.sdc``
-     - the block's own constraints by mode
+     - ``dcn_top.func.sdc``, ``dcn_top.shift.sdc``, ``dcn_top.ports.sdc``
+     - the block's own constraints by mode, and the port budgets
    * - bumps
-     - ``dcn_top_bumps.csv``
-     - every VDD and VSS bump position, generated from the outline
-   * - IR reports
-     - ``dcn_top_ir.txt``, ``dcn_slice_ir.txt``
-     - worst drop per rail and the ten worst hot spots
+     - ``bump_map.csv``, ``power_sources.toml``
+     - every VDD and VSS bump position and pad, generated from the outline, and the IR feed points on M9
 
 Clocks
 ------
