@@ -16,7 +16,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 .PHONY: help
 help:
 	@echo "make -f flow/Makefile LEVEL-STAGE, with LEVEL slice or top and STAGE one of"
-	@echo "  synth floorplan pdn scan global_place place cts global_route route eco final"
+	@echo "  synth floorplan pdn scan global_place place cts global_route route eco final, and on the top"
+	@echo "  hold channels closure               between eco and final"
 	@echo "                                      each restarts from the database of the stage before"
 	@echo "  gds                                 the final layout streamed with the kit's cells and the macros"
 	@echo "  views                               abstract LEF and Liberty by corner"
@@ -216,7 +217,30 @@ stage-channels: | $(LEVEL_DIR)/6_5_hold.odb
 $(LEVEL_DIR)/6_6_channels.odb:
 	$(MAKE) -f $(FLOW_DIR)/Makefile stage-channels
 
-FINAL_INPUT := $(if $(filter dcn_top,$(LEVEL)),6_6_channels.odb,6_4_eco.odb)
+# Close the top's last misses on its extracted wires: far clock sinks, slew at the slices' pins, and hold on the
+# paths that the slices launch
+# Two rounds, each on the extraction of the round before: the first moves clock sinks, and with them the register
+# that the port budgets count from, and its new nets are timed without wire, so the second repairs what that left
+# (run top-closure-1 left 3 slice pins over the slew limit and hold at -0.5 ps on an input leg).
+.PHONY: stage-closure stage-closure-round
+stage-closure: | $(LEVEL_DIR)/6_6_channels.odb
+	$(MAKE) -f $(FLOW_DIR)/Makefile stage-closure-round CLOSURE_INPUT=6_6_channels.odb CLOSURE_OUTPUT=6_7_closure_1.odb
+	$(MAKE) -f $(FLOW_DIR)/Makefile stage-closure-round CLOSURE_INPUT=6_7_closure_1.odb CLOSURE_OUTPUT=6_7_closure.odb
+
+stage-closure-round: export CLOCK_TREE_BUILT := 1
+stage-closure-round: export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
+stage-closure-round: export ROUTE_REPAIR_ATTEMPTS := $(ROUTE_REPAIR_ATTEMPTS)
+stage-closure-round: export ECO_SPEF := $(LEVEL_DIR)/$(basename $(CLOSURE_INPUT)).spef
+stage-closure-round: | $(LEVEL_DIR)/$(CLOSURE_INPUT)
+	mkdir -p $(LEVEL_DIR)/logs
+	STAGE_INPUT=$(LEVEL_DIR)/$(CLOSURE_INPUT) SPEF_OUTPUT=$(ECO_SPEF) $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | \
+	  tee $(LEVEL_DIR)/logs/$(basename $(CLOSURE_OUTPUT))_extract.log
+	$(call stage,$(FLOW_DIR)/$(LEVEL)/eco_closure.tcl,$(CLOSURE_INPUT),$(CLOSURE_OUTPUT))
+
+$(LEVEL_DIR)/6_7_closure.odb:
+	$(MAKE) -f $(FLOW_DIR)/Makefile stage-closure
+
+FINAL_INPUT := $(if $(filter dcn_top,$(LEVEL)),6_7_closure.odb,6_4_eco.odb)
 stage-final: export CLOCK_TREE_BUILT := 1
 stage-final: | $(LEVEL_DIR)/$(FINAL_INPUT)
 	$(call stage,$(FLOW_DIR)/scripts/final.tcl,$(FINAL_INPUT),6_final.odb)

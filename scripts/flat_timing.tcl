@@ -107,6 +107,16 @@ if {[info exists ::env(FLAT_MODE)]} {
     lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   }
   puts "FLAT RESULT $mode $corner [join [lmap value $figures { format %.1f $value }]]"
+
+  # Count the pins over their transition limit
+  # The slices' timing views carry no transition limit, so only the flat design shows a slice's input buffers
+  # behind a slow net from the top.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set slew_report [sta::redirect_string_end]
+  puts $slew_report
+  set slew_pins [regexp -all -line -inline {^\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $slew_report]
+  puts "FLAT SLEW $mode $corner [llength $slew_pins] [lindex [lindex $slew_pins 0] 0]"
   exit 0
 }
 
@@ -171,10 +181,21 @@ foreach session $sessions {
   } elseif {$unannotated} {
     puts "Note: $mode $corner has $unannotated loaded nets without estimated parasitics:$names"
   }
+  if {![regexp -line "^FLAT SLEW $mode $corner (\\d+) ?(\\S*)$" $text -> slew_count slew_worst]} {
+    lappend failures "$mode $corner gave no slew count"
+    continue
+  }
   set passed [expr {$setup_wns >= 0 && $hold_wns >= 0}]
   if {!$passed} { lappend failures "$mode $corner slack" }
-  lappend rows [format "%s %-6s %-3s  setup WNS %8.1f ps TNS %10.1f ps   hold WNS %8.1f ps TNS %10.1f ps" \
-    [expr {$passed ? "PASS" : "FAIL"}] $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  # Slews on placement estimates are only noted, as the unannotated nets are.
+  if {$slew_count && $source eq "final"} {
+    set passed 0
+    lappend failures "$mode $corner has $slew_count pins over their transition limit, first $slew_worst"
+  } elseif {$slew_count} {
+    puts "Note: $mode $corner has $slew_count pins over their transition limit on the estimate, first $slew_worst"
+  }
+  lappend rows [format "%s %-6s %-3s  setup WNS %8.1f ps TNS %10.1f ps   hold WNS %8.1f ps TNS %10.1f ps   slew %d pins over" \
+    [expr {$passed ? "PASS" : "FAIL"}] $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $slew_count]
 }
 if {$source eq "placed"} {
   puts "Placed databases with parasitics estimated from placement and ideal clocks: these figures are estimates"

@@ -8,6 +8,12 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 5 [all_outputs]
 
+# Transition limit on every pin
+# The slices' timing views carry no transition limit on their pins, while the slice's own input buffers behind
+# them have the kit's 320 ps at SS. Without a limit of the design's own, the flow and sign-off read none at the
+# slices' inputs, where nets from the spine reached 0.53 ns on the layout of run top-signoff-5.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
