@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work, each time from the requirements and the plan alone, by
 working concrete cases through it. The table keeps each fault that was shown with a failing case, its
 fix, and the test or run that covers it. Findings R1 to R12 come from the first review, and S1 to S6 from
-the second. S7 to S10 come from a review of the first full pass of both levels.
+the second. S7 to S10 come from a review of the first full pass of both levels, and S11 from the slew
+analysis of the top's closure stage (*Closure of the top on its routed database*).
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,12 @@ the second. S7 to S10 come from a review of the first full pass of both levels.
        content, and ``make signoff`` rebuilds the top from synthesis or from its tree when either changed.
        The tree builder reads the latency under either name and logs it.
      - runs flat-timing-1 and the flat timing run of the rebuilt top
+   * - S11
+     - The slices' timing views carry no transition limit on their pins, so neither the flow nor the top's
+       sign-off read a limit there. On the layout of top-final-6, nets from the spine reached 0.53 ns at
+       the slices' pins and at the slices' input buffers behind them (flat timing, 106 pins over 0.32 ns
+       at SS), while the top's sign-off reported 15 pins.
+     - serious
+     - The top's constraints put the kit's 320 ps on every pin of the design, the closure stage sizes and
+       buffers the nets over it, and flat timing counts the pins over their limit across the hierarchy.
+     - flat timing on the layouts of top-signoff-5 (fails, 106 pins) and of the closed top

@@ -9,10 +9,11 @@ estimate or on a run that does not yet pass sign-off.
 
 Every figure names the run that made it (the run records and the table of runs in ``runs/``). The slice passes
 sign-off (run slice-signoff-4, and the same database under ``--release``). The top does not: its sign-off
-run top-signoff-5 ends on the open items of ``signoff/pending``. The hand-off is built from the final
-databases slice-final-4 and top-final-6. Figures that name run top-signoff-2 or top-final-3 come from the
+run top-signoff-7 ends on the open items of ``signoff/pending``. The hand-off is built from the final
+databases slice-final-4 and top-final-8. Figures that name run top-signoff-2 or top-final-3 come from the
 top's previous build, which had the same floorplan outline, bumps and power grid; the current build moved
-only the pass-through pins and wiring and added hold buffers.
+only the pass-through pins and wiring, added hold and slew buffers, resized drivers and moved clock sinks
+between leaves of one root (*Closure of the top on its routed database*).
 
 Hand-off views
 --------------
@@ -97,7 +98,7 @@ M9 for its supply mesh. The slices use M1 to M6 inside.
 
 The north and south pins lie within the spine, between the slices. ``core_clk`` and ``axil_clk`` are
 placed by the floorplan near the middle of the spine's north edge on M5 (x = 187.356 and 187.548 um in run
-top-final-6), each with a free track on either side, because the clock tree gives each root net a double
+top-final-8), each with a free track on either side, because the clock tree gives each root net a double
 spacing rule up to the die's edge. The pass-through pins lie at the
 latitude of the channel between the two slice rows, on M4 and M6, on two tracks of every three.
 
@@ -251,7 +252,8 @@ Estimates and open items
   at SS and FF, and their power counts at the larger of their Liberty power and the specification's
   estimate. Power, IR drop and the SRAM paths' timing are therefore estimates.
 - The bump model is ideal sources under 16 um pads. Package and bump resistance are not modelled.
-- The top does not pass sign-off. Run top-signoff-5 leaves 15 pins over the 0.32 ns slew limit at SS on
-  the nets that broadcast from the spine to the slices, the clock slew at TT on one clock gate's leaf in
-  ``u_load_dist``, and 7,229 DRC markers on the slices' SRAM pin pads that the tool reports at the top
-  alone. Setup, hold, routing and LVS pass. ``signoff/pending`` lists each open item with its figure.
+- The top does not pass sign-off. Run top-signoff-7 leaves 11 pass-through input legs over the 0.32 ns
+  slew limit at SS (worst 0.340 ns, with the BUFx2 driver that the constraints assume at every input; a
+  BUFx3 or stronger at the west neighbour puts every leg under it, at 0.294 ns or less on the extraction of
+  top-final-8), and 7,229 DRC markers on the slices' SRAM
+  pin pads that the tool reports at the top alone. Setup, hold, clocks, routing and LVS pass. ``signoff/pending`` lists each open item with its figure.

@@ -267,6 +267,9 @@ sinks, all under 0.75 mV.
      - 0.544
 
 ``dcn_top``, run top-signoff-2, on the mesh of the run record *Top power grid from its drop budget*. The
+same script on run top-signoff-7 (top-final-8, after the closure stage) gives the same two worst points of
+each net to the microvolt (VDD 7.268, 6.949 mV at the west slices, VSS 7.237, 6.847 mV at the east ones),
+1.038% and 1.034% in all; the grid and the macros' power did not change. The
 worst points are again the slices' supply pins, because the solver joins all M6 pins of a slice to a single
 node at their middle and draws the slice's whole current there. A west slice's middle (x = 75.4 um) lies
 under a VSS bump column and 25 um from the nearest VDD column, and an east slice's middle (x = 299.6 um)

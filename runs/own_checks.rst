@@ -102,3 +102,29 @@ estimate, and the slices' clock pins at about 148 ps, which with the slice's 340
 at the registers' mean. The BIST, including the case with failing compares forced through ``BIST_MASK``,
 passes in sign-off's gate-level bench (``test=bist``) on the final netlists of both runs.
 
+
+After the closure stage
+-----------------------
+
+The same scripts on slice-final-4 and top-final-8 (sign-off runs slice-signoff-4 and top-signoff-7), with
+flat timing now also counting the pins over their transition limit:
+
+====================================  ==============================================  ===============================
+check                                 databases                                       result
+====================================  ==============================================  ===============================
+scan shift, top                       top-final-8 with slice-final-4                  SCAN PASS, 14,327 of 14,327
+four-state reset, netlists            the final netlists                              XCHECK PASS
+flat timing (flat-timing-5)           sign-off's netlists and extraction of both      FAIL on slew only: 11 input legs
+                                                                                      at SS; setup +4.3 ps, hold
+                                                                                      +5.8 ps at SS, +3.8 ps at FF
+IR hot spots, top                     top-signoff-7                                   PASS, VDD 1.038%, VSS 1.034%
+level figures, top                    top-final-8                                     PASS, SLVT 13.0%, channels 11.26 um,
+                                                                                      no cell inside
+DRC markers on slice SRAM pins        top-signoff-7                                   PASS, 7,229 of 7,229
+====================================  ==============================================  ===============================
+
+The slice's checks were not run again, since slice-final-4 did not change. The pin count of flat timing
+failed on the layout of top-signoff-5 (106 pins over at SS, 7 at FF; *Closure of the top on its routed
+database*). core_clk reaches the top's 2,435 registers at 450.5 to 523.9 ps on the placement estimate
+(mean 489.4 ps), and axil_clk its 144 at 635.7 to 645.6 ps. The gate-level bench, BIST with its failing
+compares included, passes in sign-off's gatesim check of top-signoff-7.

@@ -72,3 +72,13 @@ top-channels-3,752b490,dcn_top,channel legs,,,,,0,,,legs alone; leaf split taken
 top-final-6,752b490,dcn_top,final,+18.3,0,+2.2,,0,,,flow extraction
 top-signoff-5,752b490,dcn_top,sign-off,14.5,0,5.0,,0,,10672,SIGNOFF OPEN 26 passed; open drc (tool row) clocks (126.8 ps at TT) electrical (15 broadcast-net pins at SS 0.3455 ns); IR 1.04%; 183.3 mW; routing and LVS clean
 flat-timing-3,752b490,both,flat timing,4.3,0,-4.9,,,,,func SS hold +9.2; func FF hold -4.9 on slice psum_data to u_reduce/psum; shift passes
+top-closure-1,d872a99+modified,dcn_top,closure,,,,,0,,,first round only; 15 clock sinks moved; 42 drivers resized; 18 buffers in 9 nets; 49 hold buffers (5 on legs); 206 nets routed again
+top-final-7,d872a99+modified,dcn_top,final,+11.0,0,-0.5,,0,,,flow extraction; hold -0.5 ps at SS on pt_in_data[57]; 12 legs and 3 slice pins over the slew limit
+top-signoff-6,d872a99+modified,dcn_top,sign-off,9.1,0,2.1,,0,,10672,SIGNOFF FAIL 26 passed; clocks failed on its stale pending row only (clock slew 59.0 ps at TT); electrical 15 pins (12 legs and 3 slice pins); drc tool row
+flat-timing-4,d872a99+modified,both,flat timing,1.4,0,-2.3,,,,,on top-signoff-6; slices' psum paths pass; hold -2.3 ps at SS and -2.0 ps at FF on pt_in_data[57]; 15 pins over the slew limit at SS
+top-closure-2,d872a99+modified,dcn_top,closure,,,,,0,,,second round on top-closure-1; a hold buffer on the leg of pt_in_data[57] left pt_in_data[60] at -5.4 ps on the flow's extraction; superseded
+top-closure-3,33d54e4,dcn_top,closure,,,,,0,,,first round with the legs left alone; 15 clock sinks moved; 42 resized; 18 buffers in 9 nets; 33 hold buffers; 184 nets routed again
+top-closure-4,33d54e4,dcn_top,closure,,,,,0,,,second round; 12 resized; 5 hold buffers; 34 nets routed again
+top-final-8,33d54e4,dcn_top,final,+13.1,0,+4.6,,0,,,flow extraction; only the 11 legs over the slew limit
+top-signoff-7,33d54e4,dcn_top,sign-off,14.7,0,4.6,,0,,10672,SIGNOFF OPEN 27 passed; open drc (tool row) electrical (11 legs at SS 0.340 ns); clocks pass (59.0 ps at TT); IR 1.04%; 183.3 mW
+flat-timing-5,33d54e4,both,flat timing,4.3,0,3.8,,,,,on top-signoff-7; setup and hold pass in both modes; fails on the 11 legs' slew at SS only

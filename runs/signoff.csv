@@ -19,16 +19,16 @@ dcn_top,bench_cycles,6048
 dcn_top,bench_taps_per_kcycle,1000
 dcn_top,bench_virus_end_ns,7200
 dcn_top,bench_virus_start_ns,1072
-dcn_top,cell_area_um2,2202.18
+dcn_top,cell_area_um2,2208.01
 dcn_top,core_area_um2,101667
 dcn_top,die_area_um2,103125
 dcn_top,excepted_endpoints,50
 dcn_top,exceptions,8
-dcn_top,hold_slack_ns,0.004994
+dcn_top,hold_slack_ns,0.004593
 dcn_top,max_delays_ns,1
 dcn_top,period_ns,1
-dcn_top,power_mw,183.321
-dcn_top,setup_slack_ns,0.01448
+dcn_top,power_mw,183.336
+dcn_top,setup_slack_ns,0.014688
 dcn_top,synth_cells,10672
 dcn_top,timed_endpoints,13283
-dcn_top,wire_length_um,298754
+dcn_top,wire_length_um,298545

@@ -114,9 +114,12 @@ in the first round). Run top-signoff-4 on it::
    OPEN  lvs          6 of 7 items passed
         fail opens: 1 of 17592 nets open: clknet_split_6_u_load_dist__0715_8495 ...
 
-No pass-through leg is over the slew limit any more. The 15 pins left at SS drive the nets that broadcast from
-the spine to all four slices (``place3744`` and ``u_coord_gen/_800_`` each reach pins of every slice); they
-are not legs, and the pending row of the legs had hidden them in top-signoff-3. The leaf split made things
+Of the 15 pins left at SS, 11 are the A pins of input legs' port buffers (worst ``input153/A`` at
+0.3411 ns, ``pt_in_data[235]``), and 4 drive the nets that broadcast from the spine to all four slices
+(``place3744`` and ``u_coord_gen/_800_`` each reach pins of every slice). None is over at TT or FF. An
+earlier version of this record took the report's first two names for the whole list and said that no leg
+was over the limit; the report of top-signoff-4 (``timing/func/SS/max_slew.rpt``) lists the 11 legs, and
+top-signoff-5 the same 11. The leaf split made things
 worse: the new net was left open between two of its registers, although the router reported no marker, and
 the five registers came 60 ps after the mean clock arrival, over the 50 ps that port registers may stand
 from it. The split was taken out of the stage, and the leaf's slew stays open.
@@ -140,15 +143,30 @@ from it. The split was taken out of the stage, and the leaf's slew stays open.
      - 5
      - 0.434
    * - top-signoff-4, one track in three blocked
+     - 11
      - 0
      - 0
-     - 0
-     - under 0.32
+     - 0.341
 
 Run top-channels-3 routed the legs alone (0 markers), and run top-signoff-5 on top-final-6 ends::
 
    SIGNOFF OPEN dcn_top (not signed off): 26 passed; open: drc, clocks, electrical
 
 with setup +14.5 ps at SS, hold +7.3 ps at SS and +5.0 ps at FF, routing and LVS clean, IR 1.04%, and the 15
-broadcast-net pins (0.3455 ns), the one leaf's clock slew (126.8 ps at TT) and the DRC tool row open. The
-broadcast nets and the clock leaf had one attempt each, and neither was repaired in this round.
+pins at SS (11 input legs, worst 0.3411 ns, and 4 broadcast drivers, worst 0.3455 ns), the one leaf's clock
+slew (126.8 ps at TT) and the DRC tool row open.
+
+What limits the legs
+--------------------
+
+The flow's extraction of top-final-6 gives the legs the same slews as sign-off's. Of the 256 data legs,
+109 are over 0.30 ns at SS and 11 over 0.32 ns; a leg carries 18 to 39 fF (median 31.6 fF) and about
+1.9 to 3.6 kohm (the worst three legs 3.4 to 3.6), and the BUFx2 that the constraints put at every port gives 174 ps at the port of
+``pt_in_data[235]`` and 341 ps at its buffer 155 um away, so the wire's own delay makes most of the slew.
+What is left to change is outside the three attempts: a repeater in the channel, which the specification's
+plain channels rule out; a stronger driver at the west neighbour, which would change the interface that the
+constraints state; or fewer legs per layer, which the 257 pins on two layers of a 12 um channel do not
+allow, since M4 and M6 already carry a leg on two tracks of every three. On the extraction of top-final-8, a
+BUFx3 at every input leg would put the worst at 0.294 ns and a BUFx4f at 0.272 ns (the same wires timed
+with that driving cell in place of the BUFx2); the integration notes give this to the integrator, and the
+constraints keep the BUFx2. The legs stay open in ``signoff/pending`` with their best figure.

@@ -8,43 +8,44 @@ a power-virus load.
 
 ![dcn_top routed, with its four slices drawn in place](doc/images/dcn_top_final.png)
 
-*The routed top (run top-final-6) with each slice's final placement (run slice-final-4) drawn in its
+*The routed top (run top-final-8) with each slice's final placement (run slice-final-4) drawn in its
 orientation: SRAMs red, standard cells blue, channels and the slices' bank pin channels yellow. Drawn by
 `scripts/layout_picture.py`.*
 
 The slice is **signed off**: run slice-signoff-4 gives SIGNOFF PASS with all 28 checks, and
-`signoff run --release` passes on it too. The top is **not signed off**. Run top-signoff-5 passes setup, hold,
-IR drop, routing, LVS, structure, crossings, the gate-level bench and equivalence, and leaves three items open
-in `signoff/pending`: 15 pins over the slew limit at SS on the nets that broadcast from the spine to the
-slices, the clock slew at TT on one clock gate's leaf, and a DRC tool limit. The project's flat timing across
-the hierarchy (run flat-timing-3) misses hold by -4.9 ps at FF on four paths from the slices into the top,
-which is listed there too. The top was rebuilt in this round
-with the pass-through pins on M4 and M6 and every third track of the channels blocked, and with hold between
-its two clocks repaired with a wider margin before routing. The databases were built stage by stage from the
-committed scripts; `make signoff` has not been run from a clean checkout on them. The RTL was frozen at commit
-35891e8; a test-only scan port pair was added after it (`runs/rtl_freeze.rst`).
+`signoff run --release` passes on it too. The top is **not signed off**. Run top-signoff-7 passes 27 checks,
+among them setup, hold, clocks, IR drop, routing, LVS, structure, crossings, the gate-level bench and
+equivalence, and leaves two items open in `signoff/pending`: 11 pass-through input legs over the slew limit
+at SS (worst 0.340 ns against 0.32), which three attempts could not clear, and a DRC tool limit. The
+project's flat timing across the hierarchy (run flat-timing-5) passes setup and hold in both modes and fails
+on the same 11 legs. A closure stage on the routed top (`flow/dcn_top/eco_closure.tcl`) cleared the clock
+slew, the slew of the spine's broadcast nets, which the top's constraints now also check at the slices'
+pins, and the flat hold miss behind the slices. The databases were built stage by stage from the committed
+scripts; `make signoff` has not been run from a clean checkout on them, so release 1.0 is not made. The
+RTL was frozen at commit 35891e8; a test-only scan port pair was added after it (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at SS, func | 1.0 GHz | slice +4.3 ps; top +14.5 ps | slice-signoff-4, top-signoff-5 |
-| hold | 0 ps or more | slice +3.8 ps at FF; top +7.3 ps at SS, +5.0 ps at FF | slice-signoff-4, top-signoff-5 |
-| axil_clk, scan shift | 500 MHz, 100 MHz | timed by sign-off in modes func and shift at SS, TT and FF | slice-signoff-4, top-signoff-5 |
+| core_clk at SS, func | 1.0 GHz | slice +4.3 ps; top +14.7 ps; flat +4.3 ps | slice-signoff-4, top-signoff-7, flat-timing-5 |
+| hold | 0 ps or more | slice +3.8 ps at FF; top +9.6 ps at SS, +4.6 ps at FF; flat +3.8 ps at FF | slice-signoff-4, top-signoff-7, flat-timing-5 |
+| axil_clk, scan shift | 500 MHz, 100 MHz | timed by sign-off in modes func and shift at SS, TT and FF | slice-signoff-4, top-signoff-7 |
 | uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every mode's constraints; 30 ps hold between the two clocks | `flow/constraints/` |
-| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.20% VDD, 0.21% VSS; top 1.04% (worst rail) | slice-signoff-4, top-signoff-5 |
-| power at the virus load | estimate | slice 39.02 mW; top with slices 183.3 mW | slice-signoff-4, top-signoff-5 |
-| slew | 0.32 ns | slice clean; top 15 broadcast-net pins at SS, worst 0.3455 ns; no pass-through leg | slice-signoff-4, top-signoff-5 |
-| clock slew | 60 ps | slice clean; top 126.8 ps at TT on 16 pins of one leaf | slice-signoff-4, top-signoff-5 |
-| routing | no marker | slice 0; top 0 | slice-signoff-4, top-signoff-5 |
-| DRC and LVS | clean | slice clean; top LVS clean, 7,229 DRC markers inside the slices (tool limit, see below) | slice-signoff-4, top-signoff-5 |
+| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.20% VDD, 0.21% VSS; top 1.04% (worst rail) | slice-signoff-4, top-signoff-7 |
+| power at the virus load | estimate | slice 39.02 mW; top with slices 183.3 mW | slice-signoff-4, top-signoff-7 |
+| slew | 0.32 ns | slice clean; top 11 pass-through input legs at SS, worst 0.340 ns; every other pin, the slices' pins too, under the limit | slice-signoff-4, top-signoff-7 |
+| clock slew | 60 ps | slice clean; top 59.0 ps at TT | slice-signoff-4, top-signoff-7 |
+| routing | no marker | slice 0; top 0 | slice-signoff-4, top-signoff-7 |
+| DRC and LVS | clean | slice clean; top LVS clean, 7,229 DRC markers inside the slices (tool limit, see below) | slice-signoff-4, top-signoff-7 |
 | outline | slice 148.6 x 130.7 um, die 375 x 275 um | as derived, a sign-off goal at both levels | `runs/rtl_freeze.rst` |
-| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized | slice-signoff-4, top-signoff-5 |
+| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized | slice-signoff-4, top-signoff-7 |
 | throughput | 990 samples per 1,000 cycles | 1,000 | bench `test=workload` |
 | scan chains | no chain longer than a slice's | slices 735 to 734, top 142, 609, 608, 608, 608 | `runs/scan_shift.rst` |
 
 Records: `runs/slice_closure.rst` (grid edge, bank gap, slew margin, clock sink ECO), `runs/top_grid.rst`
 (the mesh from its drop budget), `runs/top_drc_lvs.rst` (the GDS merge's via cells), `runs/top_timing_causes.rst`
 and `runs/top_closure.rst` (the first rebuilt top), `runs/top_pass_through_legs.rst` (the legs' pins, routing
-and blocked tracks) and `runs/top_crossing_hold.rst` (hold between the two clocks). The IR method and hot spots
+and blocked tracks, and what limits them), `runs/top_crossing_hold.rst` (hold between the two clocks) and
+`runs/top_closure_eco.rst` (the closure stage on the routed top). The IR method and hot spots
 are in `doc/ir.rst`, the integrator's notes in `doc/integration.rst`. Release 1.0 is not made yet;
 `doc/release.rst` records the candidate and what it waits for.
 
@@ -54,8 +55,8 @@ inside each slice. The pending row starts with 'tool:', and `scripts/drc_memory_
 such marker lies on an SRAM pin of a slice.
 
 The project's own checks cover what the sign-off command doesn't: a scan shift simulation through every
-chain, a four-state reset simulation of the final netlists in Icarus, flat timing across the hierarchy in
-sta, the level figures (SLVT share, channels, clock insertion and skew), the ten worst IR hot spots, the bump
+chain, a four-state reset simulation of the final netlists in Icarus, flat timing and slew across the
+hierarchy in sta, the level figures (SLVT share, channels, clock insertion and skew), the ten worst IR hot spots, the bump
 map, the floorplan check and the DRC markers on slice SRAM pins.
 
 ## Using it
