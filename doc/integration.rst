@@ -119,19 +119,19 @@ every bump as an ideal source at the supply on the M9 strap under its pad.
      - 39.02 mW, of which the SRAMs 15.96 mW
      - slice-signoff-4
    * - ``dcn_top`` with its four slices
-     - 183.7 mW, 262.5 mA a rail (27.7 mW outside the slices)
-     - top-signoff-2
+     - 183.3 mW, 261.9 mA a rail (27.3 mW outside the slices)
+     - top-signoff-7
 
-``bump_currents.csv`` gives each bump's share of those 262.5 mA. In run top-signoff-2 the most loaded
+``bump_currents.csv`` gives each bump's share of those 261.9 mA. In run top-signoff-7 the most loaded
 bumps sit over the slices' supply pins and carry 23.5 mA (VDD at (300, 200)) and 22.8 mA (VSS at (75, 75)),
 and the least loaded are corner bumps whose pads lie mostly off the die (*IR drop analysis*, Drop maps).
 
 The specification allows a static drop of 3% per rail at 1.25 times the virus power, and shares it between
 the levels as 0.5% for a slice and 1.9% for the top at the virus power, since their drops add:
 (0.5 + 1.9) x 1.25 = 3.0%. The block uses the whole 3%, so none of it is left for the chip's grid, bumps and
-package above the M9 straps. Budget their drop on top of the block's, at 262.5 mA a rail and 1.25 times that
+package above the M9 straps. Budget their drop on top of the block's, at 261.9 mA a rail and 1.25 times that
 under the virus load. Run slice-signoff-4 read 0.20% on VDD and 0.21% on VSS against the slice's 0.5%, and
-run top-signoff-2 read 1.04% on VDD and 1.03% on VSS against the top's 1.9%, so both levels meet their
+run top-signoff-7 read 1.04% on VDD and 1.03% on VSS against the top's 1.9%, so both levels meet their
 shares (*IR drop analysis* gives the hot spots).
 
 Clocks
@@ -143,8 +143,8 @@ two clock pins comes straight off those paths. In shift mode both clocks run at 
 
 Balance the chip's tree so that the edge at ``core_clk`` arrives ahead of your registers by the block's
 clock latency. Every port budget below counts from the mean clock arrival at the block's registers, which
-sign-off measures. Run top-signoff-2 gives a clock latency of 651.9 ps at SS (the later of the two clocks'
-mean arrivals) and a skew of 56.0 ps. The slice's own run slice-signoff-4 gives 342.4 ps and 54.8 ps at SS,
+sign-off measures. Run top-signoff-7 gives a clock latency of 662.1 ps at SS (the later of the two clocks'
+mean arrivals) and a skew of 46.5 ps. The slice's own run slice-signoff-4 gives 342.4 ps and 54.8 ps at SS,
 and the top's tree is balanced to the slice's Liberty latency.
 
 .. list-table::
@@ -154,23 +154,33 @@ and the top's tree is balanced to the slice's Liberty latency.
      - Liberty ``min_clock_tree_path``, ``max_clock_tree_path``, rising (ps)
      - mean arrival at the registers (ps)
    * - ``core_clk``, SS
-     - 201.3, 219.3
-     - 579.9
+     - 191.7, 222.7
+     - 577.3
    * - ``core_clk``, TT
-     - 155.1, 168.8
-     - 429.9
+     - 147.9, 171.4
+     - 428.3
    * - ``core_clk``, FF
-     - 127.9, 139.4
-     - 346.4
+     - 122.2, 141.4
+     - 345.5
    * - ``axil_clk``, SS
-     - 596.9, 657.1
-     - 651.8
+     - 603.2, 675.3
+     - 662.1
+   * - ``axil_clk``, TT
+     - 440.0, 483.7
+     - 478.4
+   * - ``axil_clk``, FF
+     - 343.7, 374.4
+     - 370.6
 
-The Liberty figures come from the views of top-final-3 and the mean arrivals from run top-signoff-2. The
-views were written from constraints without port drivers, so the pins' arcs carry no driver delay. In
-these views the ``core_clk`` figures lie about 360 ps below the mean arrival at SS, where the views of
-top-final-2 were within about 20 ps of it. That difference has not been traced, so balance the chip's tree
-to the mean arrivals of this table and check it with a flat analysis that reads the slices' SPEF.
+The Liberty figures come from the views of top-final-8 and the mean arrivals from run top-signoff-7. The
+views were written from constraints without port drivers, so the pins' arcs carry no driver delay. For
+``axil_clk``, which reaches only the top's registers, the views' figures bracket the mean arrival. For
+``core_clk`` they lie about 360 ps below it at SS, and match the arrival at the slices' ``core_clk`` pins,
+182.1 to 205.2 ps early and 207.3 to 233.8 ps late at SS on the flow's extraction of top-final-8: the view
+writer appears to take the slices' clock pins as the clock's sinks and to leave out the slices' own
+insertion of about 340 ps. This was inferred from those figures, not traced in the writer. Balance the
+chip's tree to the mean arrivals of this table, and check it with a flat analysis that reads the slices'
+SPEF.
 
 Port budgets
 ------------
@@ -236,8 +246,8 @@ through their inverting output, so a chain may invert its data, and ``tests/scan
 chain's length and polarity. Each slice's four chains hold 735, 735, 734 and 734 flops, and the top's own
 five chains hold 142 flops on ``axil_clk`` (chain 16) and 609, 608, 608 and 608 on ``core_clk`` (chains 17
 to 20), since each runs in one clock domain. No chain is longer than a slice's 735 flops. The scan shift
-simulation flushed every chain of the final netlists of slice-final-4 and top-final-3 with these lengths
-(run record *Own checks on the final databases*, section Closure runs). Hold both scan controls low in
+simulation flushed every chain of the final netlists of slice-final-4 and top-final-8 with these lengths
+(run record *Own checks on the final databases*, section After the closure stage). Hold both scan controls low in
 functional operation.
 
 The memory BIST runs March C- on all 24 SRAMs at once. Start it with CONTROL.BIST_START over the AXI4-Lite
