@@ -41,6 +41,9 @@ RTL was frozen at commit 35891e8; a test-only scan port pair was added after it 
 | throughput | 990 samples per 1,000 cycles | 1,000 | bench `test=workload` |
 | scan chains | no chain longer than a slice's | slices 735 to 734, top 142, 609, 608, 608, 608 | `runs/scan_shift.rst` |
 
+Each run and the commit that made it are in `runs/runs.csv`; the top's runs top-final-8, top-signoff-7 and
+flat-timing-5 come from commit 33d54e4, the slice's slice-final-4 and slice-signoff-4 from 4277bcd.
+
 Records: `runs/slice_closure.rst` (grid edge, bank gap, slew margin, clock sink ECO), `runs/top_grid.rst`
 (the mesh from its drop budget), `runs/top_drc_lvs.rst` (the GDS merge's via cells), `runs/top_timing_causes.rst`
 and `runs/top_closure.rst` (the first rebuilt top), `runs/top_pass_through_legs.rst` (the legs' pins, routing
