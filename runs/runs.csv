@@ -83,3 +83,4 @@ top-final-8,33d54e4,dcn_top,final,+13.1,0,+4.6,,0,,,flow extraction; only the 11
 top-signoff-7,33d54e4,dcn_top,sign-off,14.7,0,4.6,,0,,10672,SIGNOFF OPEN 27 passed; open drc (tool row) electrical (11 legs at SS 0.340 ns); clocks pass (59.0 ps at TT); IR 1.04%; 183.3 mW
 flat-timing-5,33d54e4,both,flat timing,4.3,0,3.8,,,,,on top-signoff-7; setup and hold pass in both modes; fails on the 11 legs' slew at SS only
 top-release-1,33d54e4,dcn_top,sign-off --release,14.7,0,4.6,,0,,10672,SIGNOFF FAIL 28 passed; failed drc (tool row) and electrical (11 legs) as the release bars fail open items
+top-rebuild-1,c2e30c3,dcn_top,synthesis to hold,+10.6,0,+5.2,,0,,,top-only rebuild from synthesis in a fresh checkout with the committed scripts and the slice views of slice-final-4; global route setup +10.6 ps and hold +5.4 ps on the estimate with no slew miss; detailed route 0 markers; hold stage +5.2 ps with 0 markers; still running at landing (channels and closure stages not yet run); not a clean make signoff
