@@ -53,23 +53,17 @@ ci-flow:
 
 # Full sign-off of every level from a clean checkout, then the project's own scripts
 # Every check runs even where one before it failed, so that each miss is known; the target fails at the end if any
-# check did. A flow stage that fails stops it at once.
+# check did. A flow stage that fails stops it at once. The slice's sign-off and own checks run beside the top's
+# flow on CHECK_THREADS cores, since the top reads only the slice's views.
 MISSES := build/signoff-misses.txt
+CHECK_THREADS ?= 3
 check = $(1) || echo "$(2)" >> $(MISSES)
 signoff:
 	mkdir -p build
 	rm -f $(MISSES)
 	$(FLOW) slice-final
 	$(FLOW) slice-views
-	$(call check,signoff run signoff/dcn_slice.toml -j $(THREADS) --record,dcn_slice: signoff run)
-	$(call check,$(MAKE) -C tests/scan_shift LEVEL=dcn_slice DB=build/flow/dcn_slice/6_final.odb,dcn_slice: scan shift)
-	$(call check,LEVEL=dcn_slice FIGURES_DB=build/flow/dcn_slice/6_final.odb \
-	  openroad -threads 4 -no_init -exit scripts/level_figures.tcl,dcn_slice: level figures)
-	$(call check,python3 scripts/ir_hotspots.py --run build/signoff/dcn_slice \
-	  --limits signoff/dcn_slice.limits.toml,dcn_slice: IR hot spots)
-	$(FLOW) top-hierarchy
-	$(FLOW) top-final
-	$(FLOW) top-views
+	$(MAKE) -j2 signoff-slice-checks signoff-top-flow
 	$(call check,signoff run signoff/dcn_top.toml -j $(THREADS) --record,dcn_top: signoff run)
 	$(call check,$(FLOW) top-handoff,hand-off views)
 	$(call check,openroad -python -exit scripts/drc_memory_pins.py --violations build/signoff/dcn_top/drc/violations.txt \
@@ -84,6 +78,22 @@ signoff:
 	$(call check,sta -no_init -exit scripts/flat_timing.tcl,flat timing)
 	@if [ -s $(MISSES) ]; then echo "Checks that did not pass:"; cat $(MISSES); exit 1; fi
 	@echo "Every level and check passed"
+
+# The slice's sign-off and own checks on its final database
+.PHONY: signoff-slice-checks signoff-top-flow
+signoff-slice-checks:
+	$(call check,signoff run signoff/dcn_slice.toml -j $(CHECK_THREADS) --record,dcn_slice: signoff run)
+	$(call check,$(MAKE) -C tests/scan_shift LEVEL=dcn_slice DB=build/flow/dcn_slice/6_final.odb THREADS=$(CHECK_THREADS),dcn_slice: scan shift)
+	$(call check,LEVEL=dcn_slice FIGURES_DB=build/flow/dcn_slice/6_final.odb \
+	  openroad -threads $(CHECK_THREADS) -no_init -exit scripts/level_figures.tcl,dcn_slice: level figures)
+	$(call check,python3 scripts/ir_hotspots.py --run build/signoff/dcn_slice \
+	  --limits signoff/dcn_slice.limits.toml,dcn_slice: IR hot spots)
+
+# The top's flow from the slice's views to its own views
+signoff-top-flow:
+	$(FLOW) top-hierarchy
+	$(FLOW) top-final
+	$(FLOW) top-views
 
 # Hand-off views of both levels
 views:

@@ -85,10 +85,19 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
     lappend nets $net
   }
 }
-puts "Route repair: [regexp -all {violation type} $markers] markers on [llength $nets] signal nets"
+set marker_count [regexp -all {violation type} $markers]
+puts "Route repair: $marker_count markers on [llength $nets] signal nets"
 foreach net $nets {
   puts "Route repair: rerouting [$net getName]"
   unroute $net
+}
+
+# A routed database with no marker and no moved sink goes on unchanged
+# Routing it again took 27 minutes at the top and only moved wires.
+if {$moved == 0 && $marker_count == 0} {
+  puts "Route repair: no marker and no moved clock sink, the routed database goes on unchanged"
+  write_db $::env(STAGE_OUTPUT)
+  exit 0
 }
 
 # Route again on the old guides
