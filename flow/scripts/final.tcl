@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/scripts/checks.tcl
 
 set reports $::env(STAGE_REPORTS)
 set final [file rootname $::env(STAGE_OUTPUT)]
+set level_dir $::env(FLOW_DIR)/$::env(DESIGN_NAME)
+if {[file exists $level_dir/pre_final.tcl]} {
+  source $level_dir/pre_final.tcl
+}
 
 # Connect and check the supplies of every cell
 global_connect
