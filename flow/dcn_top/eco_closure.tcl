@@ -218,6 +218,60 @@ unset_case_analysis $scan_controls
 set_false_path -from $scan_controls
 set_timing_derate -early -cell_delay $::env(SLICE_EARLY_DERATE) [get_cells {u_slice0 u_slice1 u_slice2 u_slice3}]
 report_worst_slack -min
+
+# Take out hold buffers that hold no longer needs from paths that miss setup
+# Global route repairs hold between the clocks with CROSSING_HOLD_UNCERTAINTY, and the extraction then left up to
+# five BUFx2 in series behind u_csr/start_pulse and u_csr/bist_start_pulse, 75 ps over the hold margin at their
+# worst endpoint while the same wires took 140 ps of the path to s_tile_tready at SS, which missed setup by
+# 18.8 ps (run top-rebuild-1, continued). On each path that misses setup, a hold buffer goes out while the hold
+# slack at its output, at every corner and in both modes with the slices' derate, stays HOLD_BUFFER_GIVE above
+# the hold margin; a BUFx2 that hold repair adds takes under 30 ps at SS and 12 ps at FF. Its loads join its
+# input net, whose wires are routed again. The hold repair below puts back what any removal leaves short.
+proc drop_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  foreach iterm $loads {
+    $iterm connect $in_net
+  }
+  return $in_net
+}
+set hold_threshold [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_BUFFER_GIVE)}]
+set dropped 0
+while {$dropped < 200} {
+  set candidate NULL
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || ![regexp {(^|/)hold\d+$} [get_full_name $inst]]} continue
+      set db_inst [$block findInst [get_full_name $inst]]
+      if {![string match BUF* [[$db_inst getMaster] getName]]} continue
+      if {[llength [[[$db_inst findITerm Y] getNet] getBTerms]] || [llength [[[$db_inst findITerm A] getNet] getBTerms]]} continue
+      if {[get_property [get_pins [get_full_name $inst]/Y] slack_min] >= $hold_threshold} {
+        set candidate $db_inst
+        break
+      }
+    }
+    if {$candidate ne "NULL"} break
+  }
+  if {$candidate eq "NULL"} break
+  puts "Hold buffers: [$candidate getName] taken out of a setup path"
+  touch [drop_buffer $candidate]
+  incr dropped
+}
+puts "Hold buffers: $dropped taken out of paths that missed setup"
+report_worst_slack -max
+report_worst_slack -min
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 unset_dont_touch $legs
 detailed_placement
