@@ -83,4 +83,8 @@ top-final-8,33d54e4,dcn_top,final,+13.1,0,+4.6,,0,,,flow extraction; only the 11
 top-signoff-7,33d54e4,dcn_top,sign-off,14.7,0,4.6,,0,,10672,SIGNOFF OPEN 27 passed; open drc (tool row) electrical (11 legs at SS 0.340 ns); clocks pass (59.0 ps at TT); IR 1.04%; 183.3 mW
 flat-timing-5,33d54e4,both,flat timing,4.3,0,3.8,,,,,on top-signoff-7; setup and hold pass in both modes; fails on the 11 legs' slew at SS only
 top-release-1,33d54e4,dcn_top,sign-off --release,14.7,0,4.6,,0,,10672,SIGNOFF FAIL 28 passed; failed drc (tool row) and electrical (11 legs) as the release bars fail open items
-top-rebuild-1,c2e30c3,dcn_top,synthesis to hold,+10.6,0,+5.2,,0,,,top-only rebuild from synthesis in a fresh checkout with the committed scripts and the slice views of slice-final-4; global route setup +10.6 ps and hold +5.4 ps on the estimate with no slew miss; detailed route 0 markers; hold stage +5.2 ps with 0 markers; still running at landing (channels and closure stages not yet run); not a clean make signoff
+top-rebuild-1,5c381fe,dcn_top,synthesis to views,-18.8,-32.9,+4.1,,0,,,"top-only rebuild from synthesis in a fresh checkout with the committed scripts and the slice views of slice-final-4; global route setup +10.6 ps and hold +5.4 ps on the estimate with no slew miss; detailed route 0 markers; hold stage +5.2 ps; continued at 6 threads from the channel stage through both closure rounds and the views: flow extraction of the final database setup -18.8 ps (s_tile_tready) and -14.1 ps (s_wgt_tready) behind hold buffers of global route, hold +4.1 ps (runs/clean_run.rst)"
+slice-final-5,70467c9,dcn_slice,final,,,,,0,,48613,"first clean make signoff, THREADS=12; route 0 markers, route repair passed the database on unchanged; an M2 wire of net22399 at y = 0.540 um moved the abstract's obstructions to 0.526 um from the south and north edges (runs/clean_run.rst)"
+slice-signoff-5,70467c9,dcn_slice,sign-off,25.0,0,1.8,,0,,37117,"SIGNOFF PASS 27 passed (lock not applicable outside the working copy); hold +1.8 ps at FF; IR 0.166%; 41.96 mW; clock slew 44.0 ps; SLVT 25.5%"
+top-final-9,70467c9,dcn_top,synthesis to global route,-430.3,-17174.1,-13.7,0,,,,"first clean make signoff; on the slice abstract of slice-final-5 the channel lost 1 um and 99 pass-through legs detoured: setup -481.0 ps before repair at u_passthrough/west_data; wire length 392,235 um; stopped before detailed route (runs/clean_run.rst)"
+top-closure-5,4017bca,dcn_top,closure round,+10.5,0,+5.3,,0,,,"one round of the closure stage with hold buffers taken out of setup paths, on the final database of top-rebuild-1; 2 hold buffers out, 3 hold cells in, 0 router markers; flow extraction setup +10.5 ps, hold +5.3 ps; 12 legs over the slew limit at SS, worst input22/A 0.352 ns"

@@ -1,0 +1,76 @@
+Full sign-off from a clean checkout
+===================================
+
+``make signoff`` builds both levels from a clean checkout, signs each off and runs the project's own
+checks. Until this record the databases had been built stage by stage, and a full run had not fitted in one
+working session.
+
+Run time
+--------
+
+Added up from the stage logs of slice-final-4, top-rebuild-1 and top-signoff-7, a full run on 8 threads took
+about 6.8 hours: the slice to its views about 2.5, its sign-off and own checks 0.4, the top to its views
+3.2, and the top's sign-off and own checks 0.6. Two changes at commit 70467c9 shorten it without changing
+what is built:
+
+- The slice's sign-off and own checks run beside the top's flow (``signoff-slice-checks`` on
+  ``CHECK_THREADS`` = 3 cores), since the top reads only the slice's views.
+- The route repair stage writes its input unchanged when the router left no marker and no clock sink moved.
+  On the top it had routed a marker-free database again for 27 minutes (top-rebuild-1, stage ``eco``).
+
+The runs below use 12 threads for the flow (``make signoff THREADS=12``, on a 15-core machine), so their
+databases are not those that 8 threads give.
+
+First run, commit 70467c9
+-------------------------
+
+The slice went from synthesis to its final database in 1 h 11 min; its route left no marker and the repair stage
+passed it on unchanged (run slice-final-5). Its sign-off gave ``SIGNOFF PASS dcn_slice: 27 passed`` (run
+slice-signoff-5: setup +25.0 ps at SS, hold +1.8 ps at FF, IR 0.166%, 41.96 mW, clock slew 44.0 ps; the
+lock check is not applicable outside the project's working copy).
+
+The top's global route then read setup -481.0 ps before repair and -430.3 ps after it, on 99 pass-through
+input registers ``u_passthrough/west_data[*]`` (run top-final-9), against +10.6 ps in top-rebuild-1 with the
+same scripts. The run was stopped before detailed routing.
+
+*Cause.* The leg of ``pt_in_data[89]`` carried 72.0 fF on the estimate, against 31.3 fF in top-rebuild-1,
+with the same port and buffer positions: the leg went round a slice. The global router ran extra iterations
+to remove overflow (5 min 52 s against 1 min 37 s), and the total wire length rose from 365,340 to
+392,235 um. The slice's abstract obstructs each layer up to the outermost shape that the slice holds, and
+its lower edge had moved from 1.021 um (the first row's rail) to 0.526 um: in the new slice the router put an
+M2 wire of ``net22399`` at y = 0.540 um, 55 um long, in the margin below the first row. The top's channel
+between the slice rows is 11.26 um wide between the slices' outlines, and the slices on both sides of it face
+it with that edge (``u_slice2`` mirrored, ``u_slice0`` upright), so its obstruction-free width fell from 13.3
+to 12.3 um. Repair then sized the port buffers up (BUFx2 to BUFx12f), which loaded the legs further.
+
+*Fix* (commit 4cd76f2). The slice's global route stage puts routing blockages on M2 to M6 over its south,
+north and west margins, 1.0 um deep (``flow/dcn_slice/pre_global_route.tcl``), and the final stage removes
+them before the database is written (``flow/dcn_slice/pre_final.tcl``). The east margin holds the pins and
+stays open. The abstract's edges then follow the floorplan, not the router's choices.
+
+The second run restarts the slice from its clock tree database of the first, whose stages and scripts the
+fix leaves unchanged, and the top from synthesis.
+
+The top-only rebuild, continued
+-------------------------------
+
+Run top-rebuild-1 (a fresh checkout of commit 5c381fe, the slice views of slice-final-4, the top from
+synthesis on 8 threads) had reached the hold stage when the last session stopped. Its make was run again in
+the same checkout, at 6 threads and low priority beside the first clean run, and went on from the channel
+stage's database through both closure rounds, the final stage and the views. The flow's extraction of its final
+database gives setup -18.8 ps at SS on ``s_tile_tready`` and -14.1 ps on ``s_wgt_tready``, and hold +4.1 ps;
+top-final-8, built from the same scripts stage by stage, had +13.1 ps.
+
+*Cause.* Both paths start at a register of ``axil_clk`` in ``u_csr`` (``start_pulse`` and
+``bist_start_pulse``), whose output also reaches registers of ``core_clk`` in ``u_job_control`` and
+``u_bist_ctrl``. Global route repairs hold between the two clocks with 70 ps of uncertainty
+(``CROSSING_HOLD_UNCERTAINTY``), and it put five and three BUFx2 in series at those outputs, ahead of the
+branch to the port. On the extraction, hold at their worst endpoints is +75.1 and +73.8 ps at FF, while the
+buffers take about 140 and 90 ps of the paths to the ports at SS. Nothing after global route repairs setup.
+
+*Fix.* Each closure round now takes hold buffers out of paths that miss setup, one at a time, while the hold
+slack at the buffer's output, over every corner, both modes and with the slices' early derate, stays
+``HOLD_BUFFER_GIVE`` (40 ps) above the hold margin; the loads join the buffer's input net, whose wires are
+routed again, and the round's hold repair follows. On the final database of the continued rebuild the step
+took out ``u_csr/hold14382`` and ``hold12249`` and gave setup +10.0 ps, with hold unchanged at its worst
+(+4.1 ps, behind other registers); the round's hold repair then added 3 cells.
