@@ -7,13 +7,17 @@ and VSS bumps on its M9 straps, and run the pass-through bus from the vector uni
 the east through it. This document gives what you need for that, and states where a figure rests on an
 estimate or on a run that does not yet pass sign-off.
 
-Every figure names the run that made it (the run records and the table of runs in ``runs/``). The slice passes
-sign-off (run slice-signoff-4, and the same database under ``--release``). The top does not: its sign-off
-run top-signoff-7 ends on the open items of ``signoff/pending``. The hand-off is built from the final
-databases slice-final-4 and top-final-8. Figures that name run top-signoff-2 or top-final-3 come from the
-top's previous build, which had the same floorplan outline, bumps and power grid; the current build moved
-only the pass-through pins and wiring, added hold and slew buffers, resized drivers and moved clock sinks
-between leaves of one root (*Closure of the top on its routed database*).
+Every figure names the run that made it (the run records and the table of runs in ``runs/``). The hand-off
+that ``make`` now writes comes from the clean run's databases slice-final-6 and top-final-10 (*Full sign-off
+from a clean checkout*): the slice passes sign-off there (slice-signoff-6, and ``--release`` as
+slice-release-1), and the top's run top-signoff-8 ends on the open items of ``signoff/pending``. Its power at
+the virus load is 196.1 mW with four slices (41.95 mW a slice), its worst drop 1.116% on VDD, and the mean
+``core_clk`` arrival at the top's registers 594.0 ps at SS, 439.1 ps at TT and 353.3 ps at FF
+(``axil_clk`` 644.8, 468.4 and 365.0 ps). The detailed figures in the sections below (latencies of the
+views, bump currents, power per level) are still those of the candidate before it, slice-final-4,
+top-final-8 and top-signoff-7, and have not yet been written again from the clean run. Figures that name
+run top-signoff-2 or top-final-3 come from an earlier build with the same floorplan outline, bumps and power
+grid.
 
 Hand-off views
 --------------

@@ -74,3 +74,78 @@ slack at the buffer's output, over every corner, both modes and with the slices'
 routed again, and the round's hold repair follows. On the final database of the continued rebuild the step
 took out ``u_csr/hold14382`` and ``hold12249`` and gave setup +10.0 ps, with hold unchanged at its worst
 (+4.1 ps, behind other registers); the round's hold repair then added 3 cells.
+
+Second run, commits 4cd76f2 and 4017bca
+---------------------------------------
+
+The second ``make signoff THREADS=12`` ran in the checkout of the first after ``git pull`` to 4cd76f2: the
+slice from its clock tree database, whose inputs and scripts that commit leaves unchanged, and the top from
+synthesis. While the top was in its channel stage the checkout was pulled again to 4017bca, which changes
+only the closure stage and adds the key that it reads, so the top's closure rounds and every later step ran
+on 4017bca. The whole run took from 13:13 to 16:27 (the slice from global route to its views 41 minutes, the
+top to its views 2 h 4 min, its sign-off 24 minutes, the hand-off and own checks 5 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - run
+   * - slice, route and repair
+     - 0 markers; the repair stage passed the database on unchanged; the abstract's obstructions start 1.057 um
+       from the south edge
+     - slice-final-6
+   * - slice sign-off
+     - ``SIGNOFF PASS dcn_slice: 27 passed``: setup +23.9 ps at SS, hold +2.3 ps at FF, IR 0.165%,
+       41.95 mW, clock slew 44.0 ps
+     - slice-signoff-6
+   * - slice, ``--release`` from the working copy
+     - ``SIGNOFF PASS dcn_slice: 29 passed`` (lock and record included)
+     - slice-release-1
+   * - slice own checks
+     - scan shift (16 chains of 734 to 735 flops), level figures (SLVT 25.5%), IR hot spots: pass
+     - slice-signoff-6
+   * - top global route
+     - setup +1.0 ps, hold +7.5 ps on the estimate; wire length 377,192 um
+     - top-final-10
+   * - top route, repair, hold, channels
+     - 0 markers; repair skipped; the hold stage added 2 hold buffers; the channel stage routed the 514 legs again; 0 markers after each
+     - top-final-10
+   * - top closure rounds
+     - 58 and 3 cells added, no hold buffer taken out (no path missed setup), 0 markers; two far clock sinks
+       (59 and 63 um) had no leaf within reach
+     - top-final-10
+   * - top final (flow extraction)
+     - setup +5.5 ps, hold +5.5 ps
+     - top-final-10
+   * - top sign-off
+     - ``SIGNOFF OPEN dcn_top: 26 passed; open: drc, electrical``: setup +10.4 ps at SS, hold +10.1 ps at
+       SS and +4.1 ps at FF, clock slew 58.9 ps, IR 1.116%, 196.1 mW, routing and LVS clean; 7 legs over
+       the slew limit at SS (worst ``input123/A`` 0.340 ns) and 6,472 M4.W.3 markers on slice SRAM pins
+     - top-signoff-8
+   * - top own checks
+     - scan shift (21 chains), four-state reset, level figures (SLVT 12.7%), IR hot spots, DRC markers on SRAM
+       pins (6,472 of 6,472 on a pin): pass
+     - top-signoff-8
+   * - flat timing
+     - fails: the same 7 legs over the slew limit at SS, and hold -1.1 ps at FF from ``pt_in_data[181]`` to
+       ``u_passthrough/west_data[181]``; setup +12.3 ps at SS
+     - flat-timing-6
+
+``make signoff`` ended with exit 1 on one listed miss, ``flat timing``.
+
+*The flat hold miss.* Flat timing reads the top's constraints on the flat netlist, so ``at_mean_arrival``
+picks the register nearest the mean arrival over the slices' registers as well as the top's. At FF that was
+``u_slice0/u_mac_array/gen_column[0].half_s10[34]`` at 324.2 ps, 29 ps before the mean over the top's own
+registers that sign-off gives (353.3 ps), and the leg's hold budget counts from it. The specification and
+the top's sign-off count the port budgets from the top's registers, where this path passes. The flat check
+thus reads input hold 29 ps stricter and setup 29 ps looser than the budget that the block states. It stays a
+listed miss in ``signoff/pending``; no attempt on it has been made yet.
+
+*Not from this run.* The README's layout picture is still that of top-final-8. The hand-off that the run
+wrote named the runs top-final-8 and top-signoff-7 in its manifest, because the manifest takes the run's
+name from the last rows of the runs table, which the running checkout did not yet hold. It was written again
+(``make -f flow/Makefile top-handoff``) from a working copy of 4017bca whose runs table holds top-final-10
+and top-signoff-8; the manifest names slice-final-6, top-final-10 and top-signoff-8 and ends
+``handoff_manifest: PASS``. Its writer commit reads ``4017bca+modified``, the modification being the runs
+table and the sign-off record.

@@ -12,39 +12,41 @@ a power-virus load.
 orientation: SRAMs red, standard cells blue, channels and the slices' bank pin channels yellow. Drawn by
 `scripts/layout_picture.py`.*
 
-The slice is **signed off**: run slice-signoff-4 gives SIGNOFF PASS with all 28 checks, and
-`signoff run --release` passes on it too. The top is **not signed off**. Run top-signoff-7 passes 27 checks,
-among them setup, hold, clocks, IR drop, routing, LVS, structure, crossings, the gate-level bench and
-equivalence, and leaves two items open in `signoff/pending`: 11 pass-through input legs over the slew limit
-at SS (worst 0.340 ns against 0.32), which three attempts could not clear, and a DRC tool limit. The
-project's flat timing across the hierarchy (run flat-timing-5) passes setup and hold in both modes and fails
-on the same 11 legs. A closure stage on the routed top (`flow/dcn_top/eco_closure.tcl`) cleared the clock
-slew, the slew of the spine's broadcast nets, which the top's constraints now also check at the slices'
-pins, and the flat hold miss behind the slices. The databases were built stage by stage from the committed
-scripts; `make signoff` has not been run from a clean checkout on them, so release 1.0 is not made. The
-RTL was frozen at commit 35891e8; a test-only scan port pair was added after it (`runs/rtl_freeze.rst`).
+The slice is **signed off**: in the clean run below, run slice-signoff-6 gives SIGNOFF PASS with all 27
+checks that apply outside the working copy, and `signoff run --release` passes on the same database from the
+working copy (slice-release-1, 29 checks). The top is **not signed off**. `make signoff` has now run from a
+clean checkout (commit 4cd76f2, with the top's closure stage and everything after it at 4017bca; see
+`runs/clean_run.rst`). Its top sign-off, run top-signoff-8, passes 26 checks, among them setup, hold,
+clocks, IR drop, routing, LVS, structure, crossings, the gate-level bench and equivalence, and leaves two
+items open in `signoff/pending`: 7 pass-through input legs over the slew limit at SS (worst 0.340 ns against
+0.32), which three attempts could not clear, and a DRC tool limit. The project's flat timing across the
+hierarchy (run flat-timing-6) fails on the same legs' slew and on a hold miss of -1.1 ps at FF on one input
+leg, whose port budget it counts from a register inside a slice, 29 ps before the reference that the
+specification and sign-off use; that miss has had no attempt yet, so release 1.0 is not made. The RTL was
+frozen at commit 35891e8; a test-only scan port pair was added after it (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at SS, func | 1.0 GHz | slice +4.3 ps; top +14.7 ps; flat +4.3 ps | slice-signoff-4, top-signoff-7, flat-timing-5 |
-| hold | 0 ps or more | slice +3.8 ps at FF; top +9.6 ps at SS, +4.6 ps at FF; flat +3.8 ps at FF | slice-signoff-4, top-signoff-7, flat-timing-5 |
-| axil_clk, scan shift | 500 MHz, 100 MHz | timed by sign-off in modes func and shift at SS, TT and FF | slice-signoff-4, top-signoff-7 |
+| core_clk at SS, func | 1.0 GHz | slice +23.9 ps; top +10.4 ps; flat +12.3 ps | slice-signoff-6, top-signoff-8, flat-timing-6 |
+| hold | 0 ps or more | slice +2.3 ps at FF; top +10.1 ps at SS, +4.1 ps at FF; flat -1.1 ps at FF (one input leg, see above) | slice-signoff-6, top-signoff-8, flat-timing-6 |
+| axil_clk, scan shift | 500 MHz, 100 MHz | timed by sign-off in modes func and shift at SS, TT and FF | slice-signoff-6, top-signoff-8 |
 | uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every mode's constraints; 30 ps hold between the two clocks | `flow/constraints/` |
-| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.20% VDD, 0.21% VSS; top 1.04% (worst rail) | slice-signoff-4, top-signoff-7 |
-| power at the virus load | estimate | slice 39.02 mW; top with slices 183.3 mW | slice-signoff-4, top-signoff-7 |
-| slew | 0.32 ns | slice clean; top 11 pass-through input legs at SS, worst 0.340 ns; every other pin, the slices' pins too, under the limit | slice-signoff-4, top-signoff-7 |
-| clock slew | 60 ps | slice clean; top 59.0 ps at TT | slice-signoff-4, top-signoff-7 |
-| routing | no marker | slice 0; top 0 | slice-signoff-4, top-signoff-7 |
-| DRC and LVS | clean | slice clean; top LVS clean, 7,229 DRC markers inside the slices (tool limit, see below) | slice-signoff-4, top-signoff-7 |
+| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.165% VDD, 0.112% VSS; top 1.116% VDD, 1.111% VSS | slice-signoff-6, top-signoff-8 |
+| power at the virus load | estimate | slice 41.95 mW; top with slices 196.1 mW | slice-signoff-6, top-signoff-8 |
+| slew | 0.32 ns | slice clean; top 7 pass-through input legs at SS, worst 0.340 ns; every other pin, the slices' pins too, under the limit | slice-signoff-6, top-signoff-8, flat-timing-6 |
+| clock slew | 60 ps | slice 44.0 ps; top 58.9 ps | slice-signoff-6, top-signoff-8 |
+| routing | no marker | slice 0; top 0 | slice-signoff-6, top-signoff-8 |
+| DRC and LVS | clean | slice clean; top LVS clean, 6,472 DRC markers inside the slices (tool limit, see below) | slice-signoff-6, top-signoff-8 |
 | outline | slice 148.6 x 130.7 um, die 375 x 275 um | as derived, a sign-off goal at both levels | `runs/rtl_freeze.rst` |
-| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized | slice-signoff-4, top-signoff-7 |
+| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized | slice-signoff-6, top-signoff-8 |
 | throughput | 990 samples per 1,000 cycles | 1,000 | bench `test=workload` |
 | scan chains | no chain longer than a slice's | slices 735 to 734, top 142, 609, 608, 608, 608 | `runs/scan_shift.rst` |
 
-Each run and the commit that made it are in `runs/runs.csv`; the top's runs top-final-8, top-signoff-7 and
-flat-timing-5 come from commit 33d54e4, the slice's slice-final-4 and slice-signoff-4 from 4277bcd.
+Each run and the commit that made it are in `runs/runs.csv`. The figures come from the clean run: slice-final-6
+and slice-signoff-6 from commit 4cd76f2, top-final-10, top-signoff-8 and flat-timing-6 from 4cd76f2 with the
+top's closure stage and later at 4017bca. The layout picture is still of top-final-8 (commit 33d54e4).
 
-Records: `runs/slice_closure.rst` (grid edge, bank gap, slew margin, clock sink ECO), `runs/top_grid.rst`
+Records: `runs/clean_run.rst` (the full run from a clean checkout), `runs/slice_closure.rst` (grid edge, bank gap, slew margin, clock sink ECO), `runs/top_grid.rst`
 (the mesh from its drop budget), `runs/top_drc_lvs.rst` (the GDS merge's via cells), `runs/top_timing_causes.rst`
 and `runs/top_closure.rst` (the first rebuilt top), `runs/top_pass_through_legs.rst` (the legs' pins, routing
 and blocked tracks, and what limits them), `runs/top_crossing_hold.rst` (hold between the two clocks) and
