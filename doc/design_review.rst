@@ -182,3 +182,28 @@ analysis of the top's closure stage (*Closure of the top on its routed database*
      - The top's constraints put the kit's 320 ps on every pin of the design, the closure stage sizes and
        buffers the nets over it, and flat timing counts the pins over their limit across the hierarchy.
      - flat timing on the layouts of top-signoff-5 (fails, 106 pins) and of the closed top
+   * - S12
+     - The slice's abstract obstructs each routing layer up to its outermost shape, so its edges follow the
+       router. In the first clean run an M2 wire in the slice's south margin moved them 0.5 um out on both
+       slices that face the top's channel; the channel's global-route capacity fell and 99 pass-through legs
+       detoured (setup -481 ps at the top's global route).
+     - serious
+     - Routing blockages in the slice's south, north and west margins during routing, removed before the
+       final database, so that the abstract's edges follow the floorplan.
+     - runs top-final-9 (stopped) and top-final-10
+   * - S13
+     - Nothing after the top's global route repairs setup. Hold buffers that global route adds between the
+       clocks, with 70 ps of uncertainty, can stand ahead of a branch to an output port and cost it setup
+       after extraction (-18.8 ps at ``s_tile_tready`` in the continued top rebuild).
+     - serious
+     - Each closure round takes such buffers out of paths that miss setup while their output keeps 40 ps
+       of hold over the margin; its hold repair follows.
+     - runs top-rebuild-1 (continued), top-closure-5 and top-final-10
+   * - S14
+     - Flat timing takes the port budgets from a register nearest the mean arrival over all registers of the
+       flat netlist, the slices' included, while the specification and the top's sign-off count them from
+       the top's registers: at FF its reference is 29 ps early, which reads input hold stricter and setup
+       looser than the stated budgets.
+     - minor
+     - Open: a listed miss in ``signoff/pending`` (flat hold -1.1 ps at FF on one leg); no change made yet.
+     - run flat-timing-6

@@ -123,6 +123,10 @@ top to its views 2 h 4 min, its sign-off 24 minutes, the hand-off and own checks
        SS and +4.1 ps at FF, clock slew 58.9 ps, IR 1.116%, 196.1 mW, routing and LVS clean; 7 legs over
        the slew limit at SS (worst ``input123/A`` 0.340 ns) and 6,472 M4.W.3 markers on slice SRAM pins
      - top-signoff-8
+   * - top, ``--release`` from the working copy
+     - ``SIGNOFF FAIL dcn_top: 28 passed; failed: drc, electrical``, the two open items, which the release
+       bars fail; lock and record pass
+     - top-release-2
    * - top own checks
      - scan shift (21 chains), four-state reset, level figures (SLVT 12.7%), IR hot spots, DRC markers on SRAM
        pins (6,472 of 6,472 on a pin): pass
