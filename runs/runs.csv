@@ -93,5 +93,5 @@ slice-signoff-6,4cd76f2,dcn_slice,sign-off,23.9,0,2.3,,0,,37117,"SIGNOFF PASS 27
 slice-release-1,4cd76f2,dcn_slice,sign-off --release,23.9,0,2.3,,0,,37117,"on slice-final-6 from the project's working copy: SIGNOFF PASS 29 passed, lock and record included"
 top-final-10,4017bca,dcn_top,final,+5.5,0,+5.5,0,0,,19645,"second clean make signoff, THREADS=12, top from synthesis on the views of slice-final-6; stages to the channel stage at 4cd76f2, closure and after at 4017bca (the commit changes only the closure stage and a key it reads); global route setup +1.0 ps hold +7.5 ps; route 0 markers, repair skipped; hold stage 2 buffers; closure rounds 58 and 3 cells, 0 hold buffers out, 0 markers; flow extraction setup +5.5 ps hold +5.5 ps"
 top-signoff-8,4017bca,dcn_top,sign-off,10.4,0,4.1,,0,,10672,"SIGNOFF OPEN 26 passed (lock not applicable outside the working copy); open drc (tool row, 6,472 M4.W.3 on slice SRAM pins) and electrical (7 legs at SS, worst input123/A 0.340 ns); clock slew 58.9 ps; hold +10.1 ps SS +4.1 ps FF; IR 1.116%; 196.1 mW; own checks pass: scan shift, four-state reset, level figures (SLVT 12.7%), IR hot spots, DRC markers on SRAM pins (6,472 of 6,472)"
-flat-timing-6,4017bca,both,flat timing,10.4,0,-1.1,,,,,"on slice-signoff-6 and top-signoff-8; fails: 7 legs over the slew limit at SS, and hold -1.1 ps at FF on pt_in_data[181] to u_passthrough/west_data[181], whose budget flat timing counts from a register inside u_slice0 29 ps before the top's mean arrival; setup +12.3 ps SS"
+flat-timing-6,4017bca,both,flat timing,12.3,0,-1.1,,,,,"on slice-signoff-6 and top-signoff-8; fails: 7 legs over the slew limit at SS, and hold -1.1 ps at FF on pt_in_data[181] to u_passthrough/west_data[181], whose budget flat timing counts from a register inside u_slice0 29 ps before the top's mean arrival; setup +12.3 ps SS"
 top-release-2,4017bca,dcn_top,sign-off --release,10.4,0,4.1,,0,,10672,"on top-final-10 from the project's working copy: SIGNOFF FAIL 28 passed; failed drc (tool row) and electrical (7 legs), the two open items, as the release bars fail open items; lock and record pass"

@@ -54,8 +54,50 @@ if {[info exists ::env(FLAT_PREPARE)]} {
   exit 0
 }
 
+# The port budgets' reference among the top's own registers
+# The specification and the top's sign-off count every port budget from the mean clock arrival at the top's
+# registers, with the slices as hardened blocks. The flat netlist holds the slices' registers too, and over all
+# of them the mean moved 29 ps early at FF in run flat-timing-6. This applies the rule of sign-off's
+# at_mean_arrival (the register whose rising arrival lies nearest the mean) to the registers outside the slices,
+# with the SRAMs left out as sign-off leaves macros out. FLAT_REFERENCE=all keeps that helper over every
+# register, for comparison.
+set reference [setting FLAT_REFERENCE top]
+if {$reference ni {top all}} { fail "FLAT_REFERENCE is top or all, not $reference" }
+proc top_reference {clock} {
+  set latencies [::clock_arrival::latencies {fakeram7_256x32 fakeregfile_128x64}]
+  if {![dict exists $latencies $clock]} { fail "$clock reaches no register" }
+  set pins {}
+  set times {}
+  set all_times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    dict for {corner time} $corners { dict lappend all_times $corner $time }
+    if {[string match {u_slice[0-3]/*} [sta::get_full_name $pin]]} continue
+    dict set pins $pin $corners
+    dict for {corner time} $corners { dict lappend times $corner $time }
+  }
+  if {![dict size $pins]} { fail "$clock reaches no register outside the slices" }
+  set means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $clock] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { fail "$clock reaches every register outside the slices inverted" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for {corner values} $all_times {
+    puts [format "FLAT REFERENCE %s %s: mean %.1f ps over %d registers outside the slices, %.1f ps over all %d;      reference %s, %.1f ps off" $clock $corner [sta::time_sta_ui [dict get $means $corner]] \
+      [llength [dict get $times $corner]] [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] \
+      [llength $values] $label [sta::time_sta_ui $off]]
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # Time one mode at one corner
 if {[info exists ::env(FLAT_MODE)]} {
+  source /opt/signoff/sdc.tcl
   set mode $::env(FLAT_MODE)
   set corner $::env(FLAT_CORNER)
   set libs {}
@@ -77,6 +119,14 @@ if {[info exists ::env(FLAT_MODE)]} {
   }
   if {$source eq "final"} {
     set ::clock_tree_built 1
+  }
+  # The ports' constraints call flat_port_reference once their drivers and derates are set, as sign-off's
+  # at_mean_arrival is called there.
+  if {$source eq "final" && $reference eq "top"} {
+    proc ::flat_port_reference {clock} {
+      set_propagated_clock [all_clocks]
+      top_reference $clock
+    }
   }
   foreach sdc [list flow/constraints/dcn_top.$mode.sdc flow/constraints/dcn_top.ports.sdc] {
     read_sdc $sdc

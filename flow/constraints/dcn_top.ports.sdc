@@ -25,9 +25,17 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 
 # Count port budgets from the mean clock arrival at the registers
+# Flat timing reads the slices' registers as well, which would move the mean. It defines flat_port_reference,
+# which picks the register by the same rule among the top's own registers, so that its budgets keep this
+# reference.
 source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival core_clk]
-set axil_arrival [at_mean_arrival axil_clk]
+if {[llength [info procs ::flat_port_reference]]} {
+  set core_arrival [::flat_port_reference core_clk]
+  set axil_arrival [::flat_port_reference axil_clk]
+} else {
+  set core_arrival [at_mean_arrival core_clk]
+  set axil_arrival [at_mean_arrival axil_clk]
+}
 
 # Tile, weight and offset streams
 set stream_inputs [get_ports -filter "direction == input" {s_tile_* s_wgt_* s_off_*}]
