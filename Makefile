@@ -5,7 +5,8 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-THREADS ?= 8
+# The flow's thread count, pinned: runs repeat exactly only at a fixed count, and the recorded runs used 12.
+THREADS ?= 12
 FLOW := $(MAKE) -j1 -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF_OUT := build/signoff-runs
 
@@ -29,7 +30,7 @@ mutants:
 # Landing checks
 # The function checks and the flow run side by side, each on about half of the machine.
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-function ci-flow THREADS=8
 
 ci-function:
 	python3 model/dcn_model.py

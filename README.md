@@ -76,7 +76,7 @@ KLayout, and Python 3 with NumPy.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make -f flow/Makefile slice-place` | the slice through detailed placement (each stage restarts from the one before) |
-| `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, the own checks on the final databases and the hand-off; `THREADS` (8) sets the flow's threads and `CHECK_THREADS` (3) those of the slice's checks, which run beside the top's flow |
+| `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, the own checks on the final databases and the hand-off; `THREADS` (12, pinned, since a run repeats exactly only at a fixed count) sets the flow's threads and `CHECK_THREADS` (3) those of the slice's checks, which run beside the top's flow |
 | `make` | the same as `make signoff`, which also writes the hand-off of both levels to `build/handoff/` with its manifest |
 
 The test command is `make ci`.
