@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, each time from the requirements 
 working concrete cases through it. The table keeps each fault that was shown with a failing case, its
 fix, and the test or run that covers it. Findings R1 to R12 come from the first review, and S1 to S6 from
 the second. S7 to S10 come from a review of the first full pass of both levels, and S11 from the slew
-analysis of the top's closure stage (*Closure of the top on its routed database*).
+analysis of the top's closure stage (*Closure of the top on its routed database*). S12 to S15 come from the
+runs from a clean checkout and their hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -205,5 +206,18 @@ analysis of the top's closure stage (*Closure of the top on its routed database*
        the top's registers: at FF its reference is 29 ps early, which reads input hold stricter and setup
        looser than the stated budgets.
      - minor
-     - Open: a listed miss in ``signoff/pending`` (flat hold -1.1 ps at FF on one leg); no change made yet.
-     - run flat-timing-6
+     - Flat timing picks the reference by the same rule among the top's own registers, through a procedure
+       that the top's port constraints call in place of ``at_mean_arrival`` where it is defined; it then
+       picks the register that sign-off picks, and its hold at FF equals the top's sign-off (+4.1 ps).
+     - runs flat-timing-6 (before), flat-timing-7 (after) and flat-timing-8 (the old reference on the same
+       layouts, -1.1 ps again)
+   * - S15
+     - The top's timing views gave ``core_clk`` a minimum clock tree path above its maximum at SS (480.2
+       against 264.0 ps rising): the model writer picks the latest sink with a slice's own insertion
+       counted, and writes that slice pin's arrival without it. An integrator who balances the chip's tree
+       to the view's latency would be up to 300 ps off.
+     - serious
+     - The view stage rewrites each clock's tree paths from ``report_clock_latency
+       -include_internal_latency`` in the view's session, and stops on a minimum over its maximum.
+     - test sessions on top-final-10 (run record *Clock latency in the top's timing views*) and the views of
+       the next full run

@@ -95,3 +95,5 @@ top-final-10,4017bca,dcn_top,final,+5.5,0,+5.5,0,0,,19645,"second clean make sig
 top-signoff-8,4017bca,dcn_top,sign-off,10.4,0,4.1,,0,,10672,"SIGNOFF OPEN 26 passed (lock not applicable outside the working copy); open drc (tool row, 6,472 M4.W.3 on slice SRAM pins) and electrical (7 legs at SS, worst input123/A 0.340 ns); clock slew 58.9 ps; hold +10.1 ps SS +4.1 ps FF; IR 1.116%; 196.1 mW; own checks pass: scan shift, four-state reset, level figures (SLVT 12.7%), IR hot spots, DRC markers on SRAM pins (6,472 of 6,472)"
 flat-timing-6,4017bca,both,flat timing,12.3,0,-1.1,,,,,"on slice-signoff-6 and top-signoff-8; fails: 7 legs over the slew limit at SS, and hold -1.1 ps at FF on pt_in_data[181] to u_passthrough/west_data[181], whose budget flat timing counts from a register inside u_slice0 29 ps before the top's mean arrival; setup +12.3 ps SS"
 top-release-2,4017bca,dcn_top,sign-off --release,10.4,0,4.1,,0,,10672,"on top-final-10 from the project's working copy: SIGNOFF FAIL 28 passed; failed drc (tool row) and electrical (7 legs), the two open items, as the release bars fail open items; lock and record pass"
+flat-timing-7,5c66a93,both,flat timing,10.4,0,4.1,,,,,"on slice-signoff-6 and top-signoff-8 with the port budgets counted from the top's registers (reference u_reduce/acc_addr_line[4][6] at FF, as sign-off); fails only on the 7 legs over the slew limit at SS; shift SS hold +20.0, FF +7.8"
+flat-timing-8,5c66a93,both,flat timing,12.3,0,-1.1,,,,,"FLAT_REFERENCE=all on the same layouts: the old reference inside u_slice0 gives flat-timing-6's figures again"
