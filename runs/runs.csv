@@ -97,3 +97,4 @@ flat-timing-6,4017bca,both,flat timing,12.3,0,-1.1,,,,,"on slice-signoff-6 and t
 top-release-2,4017bca,dcn_top,sign-off --release,10.4,0,4.1,,0,,10672,"on top-final-10 from the project's working copy: SIGNOFF FAIL 28 passed; failed drc (tool row) and electrical (7 legs), the two open items, as the release bars fail open items; lock and record pass"
 flat-timing-7,5c66a93,both,flat timing,10.4,0,4.1,,,,,"on slice-signoff-6 and top-signoff-8 with the port budgets counted from the top's registers (reference u_reduce/acc_addr_line[4][6] at FF, as sign-off); fails only on the 7 legs over the slew limit at SS; shift SS hold +20.0, FF +7.8"
 flat-timing-8,5c66a93,both,flat timing,12.3,0,-1.1,,,,,"FLAT_REFERENCE=all on the same layouts: the old reference inside u_slice0 gives flat-timing-6's figures again"
+top-drc-retry-1,1e9a615,dcn_top,sign-off --only drc,,,,,6472,,,"the tool row tried again with signoff 1.6d on top-final-10: OPEN, 6,472 M4.W.3 markers on slice SRAM pins as before; the deck took black boxes' LEF pins only for the top's own SRAM types (fakeram7_256x32, fakeregfile_128x64)"
