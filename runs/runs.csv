@@ -98,3 +98,8 @@ top-release-2,4017bca,dcn_top,sign-off --release,10.4,0,4.1,,0,,10672,"on top-fi
 flat-timing-7,5c66a93,both,flat timing,10.4,0,4.1,,,,,"on slice-signoff-6 and top-signoff-8 with the port budgets counted from the top's registers (reference u_reduce/acc_addr_line[4][6] at FF, as sign-off); fails only on the 7 legs over the slew limit at SS; shift SS hold +20.0, FF +7.8"
 flat-timing-8,5c66a93,both,flat timing,12.3,0,-1.1,,,,,"FLAT_REFERENCE=all on the same layouts: the old reference inside u_slice0 gives flat-timing-6's figures again"
 top-drc-retry-1,1e9a615,dcn_top,sign-off --only drc,,,,,6472,,,"the tool row tried again with signoff 1.6d on top-final-10: OPEN, 6,472 M4.W.3 markers on slice SRAM pins as before; the deck took black boxes' LEF pins only for the top's own SRAM types (fakeram7_256x32, fakeregfile_128x64)"
+slice-final-7,abf3f75,dcn_slice,final,,,,,0,,48614,"release run: make signoff from a clean checkout at one commit, THREADS=12, 17:37 to 20:29 UTC; slice figures equal to slice-final-6"
+slice-signoff-7,abf3f75,dcn_slice,sign-off,23.9,0,2.3,,0,,37117,"release run: SIGNOFF PASS 27 passed (lock not applicable outside the working copy); hold +11.1 SS; IR 0.165% VDD 0.112% VSS; 41.95 mW; clock slew 44.0 ps; every figure of report.json equal to slice-signoff-6 but the bench's run time; own checks pass"
+top-final-11,abf3f75,dcn_top,final,+5.5,0,+5.5,0,0,,19645,"release run: 6_final.odb byte for byte that of top-final-10 (SHA-256 369f1f53); views with the rewritten clock tree paths"
+top-signoff-9,abf3f75,dcn_top,sign-off,10.4,0,4.1,,0,,10672,"release run: SIGNOFF OPEN 26 passed; open drc (tool row, 6,472 M4.W.3) and electrical (7 legs at SS, worst input123/A 0.340 ns); every figure of report.json equal to top-signoff-8 but the bench's run time; own checks pass: scan shift (21 chains), four-state reset, level figures, IR hot spots, DRC markers on SRAM pins; hand-off manifest PASS"
+flat-timing-9,abf3f75,both,flat timing,10.4,0,4.1,,,,,"release run, on slice-signoff-7 and top-signoff-9: fails only on the 7 legs over the slew limit at SS; hold +4.1 FF, shift SS +20.0 FF +7.8"
