@@ -8,16 +8,10 @@ the east through it. This document gives what you need for that, and states wher
 estimate or on a run that does not yet pass sign-off.
 
 Every figure names the run that made it (the run records and the table of runs in ``runs/``). The hand-off
-that ``make`` now writes comes from the clean run's databases slice-final-6 and top-final-10 (*Full sign-off
-from a clean checkout*): the slice passes sign-off there (slice-signoff-6, and ``--release`` as
-slice-release-1), and the top's run top-signoff-8 ends on the open items of ``signoff/pending``. Its power at
-the virus load is 196.1 mW with four slices (41.95 mW a slice), its worst drop 1.116% on VDD, and the mean
-``core_clk`` arrival at the top's registers 594.0 ps at SS, 439.1 ps at TT and 353.3 ps at FF
-(``axil_clk`` 644.8, 468.4 and 365.0 ps). The detailed figures in the sections below (latencies of the
-views, bump currents, power per level) are still those of the candidate before it, slice-final-4,
-top-final-8 and top-signoff-7, and have not yet been written again from the clean run. Figures that name
-run top-signoff-2 or top-final-3 come from an earlier build with the same floorplan outline, bumps and power
-grid.
+of release 1.0 comes from the databases of its ``make signoff`` from a clean checkout, slice-final-7 and
+top-final-11 (*Release 1.0*): the slice passes sign-off (slice-signoff-7), and the top's run top-signoff-9
+ends on the open items of ``signoff/pending``. Figures that name run top-signoff-2 or top-final-3 come from an
+earlier build with the same floorplan outline, bumps and power grid.
 
 Hand-off views
 --------------
@@ -102,7 +96,7 @@ M9 for its supply mesh. The slices use M1 to M6 inside.
 
 The north and south pins lie within the spine, between the slices. ``core_clk`` and ``axil_clk`` are
 placed by the floorplan near the middle of the spine's north edge on M5 (x = 187.356 and 187.548 um in run
-top-final-8), each with a free track on either side, because the clock tree gives each root net a double
+top-final-11), each with a free track on either side, because the clock tree gives each root net a double
 spacing rule up to the die's edge. The pass-through pins lie at the
 latitude of the channel between the two slice rows, on M4 and M6, on two tracks of every three.
 
@@ -120,22 +114,23 @@ every bump as an ideal source at the supply on the M9 strap under its pad.
      - power at the virus load (TT, 0.7 V)
      - run
    * - ``dcn_slice``, each copy
-     - 39.02 mW, of which the SRAMs 15.96 mW
-     - slice-signoff-4
+     - 41.95 mW, of which the SRAMs 15.96 mW
+     - slice-signoff-7
    * - ``dcn_top`` with its four slices
-     - 183.3 mW, 261.9 mA a rail (27.3 mW outside the slices)
-     - top-signoff-7
+     - 196.1 mW, 280.2 mA a rail (28.4 mW outside the slices)
+     - top-signoff-9
 
-``bump_currents.csv`` gives each bump's share of those 261.9 mA. In run top-signoff-7 the most loaded
-bumps sit over the slices' supply pins and carry 23.5 mA (VDD at (300, 200)) and 22.8 mA (VSS at (75, 75)),
-and the least loaded are corner bumps whose pads lie mostly off the die (*IR drop analysis*, Drop maps).
+``bump_currents.csv`` gives each bump's share of those 280.2 mA. In run top-signoff-9 the most loaded
+bumps sit over the slices' supply pins and carry 25.2 mA (VDD at (300, 200)) and 24.5 mA (VSS at (75, 75)),
+and the least loaded are corner bumps whose pads lie mostly off the die, down to 0.12 mA (*IR drop
+analysis*, Drop maps).
 
 The specification allows a static drop of 3% per rail at 1.25 times the virus power, and shares it between
 the levels as 0.5% for a slice and 1.9% for the top at the virus power, since their drops add:
 (0.5 + 1.9) x 1.25 = 3.0%. The block uses the whole 3%, so none of it is left for the chip's grid, bumps and
-package above the M9 straps. Budget their drop on top of the block's, at 261.9 mA a rail and 1.25 times that
-under the virus load. Run slice-signoff-4 read 0.20% on VDD and 0.21% on VSS against the slice's 0.5%, and
-run top-signoff-7 read 1.04% on VDD and 1.03% on VSS against the top's 1.9%, so both levels meet their
+package above the M9 straps. Budget their drop on top of the block's, at 280.2 mA a rail and 1.25 times that
+under the virus load. Run slice-signoff-7 read 0.165% on VDD and 0.112% on VSS against the slice's 0.5%,
+and run top-signoff-9 read 1.116% on VDD and 1.111% on VSS against the top's 1.9%, so both levels meet their
 shares (*IR drop analysis* gives the hot spots).
 
 Clocks
@@ -147,8 +142,8 @@ two clock pins comes straight off those paths. In shift mode both clocks run at 
 
 Balance the chip's tree so that the edge at ``core_clk`` arrives ahead of your registers by the block's
 clock latency. Every port budget below counts from the mean clock arrival at the block's registers, which
-sign-off measures. Run top-signoff-7 gives a clock latency of 662.1 ps at SS (the later of the two clocks'
-mean arrivals) and a skew of 46.5 ps. The slice's own run slice-signoff-4 gives 342.4 ps and 54.8 ps at SS,
+sign-off measures. Run top-signoff-9 gives a clock latency of 644.8 ps at SS (the later of the two clocks'
+mean arrivals) and a skew of 58.7 ps. The slice's own run slice-signoff-7 gives 305.6 ps and 40.8 ps at SS,
 and the top's tree is balanced to the slice's Liberty latency.
 
 .. list-table::
@@ -157,34 +152,47 @@ and the top's tree is balanced to the slice's Liberty latency.
    * - clock, corner
      - Liberty ``min_clock_tree_path``, ``max_clock_tree_path``, rising (ps)
      - mean arrival at the registers (ps)
+     - delay of the constraints' BUFx2 driver at the pin (ps)
    * - ``core_clk``, SS
-     - 191.7, 222.7
-     - 577.3
+     - 480.2, 562.0
+     - 594.0
+     - 61.0
    * - ``core_clk``, TT
-     - 147.9, 171.4
-     - 428.3
+     - 361.2, 426.0
+     - 439.1
+     - 38.7
    * - ``core_clk``, FF
-     - 122.2, 141.4
-     - 345.5
+     - 289.0, 353.4
+     - 353.3
+     - 26.6
    * - ``axil_clk``, SS
-     - 603.2, 675.3
-     - 662.1
+     - 585.8, 644.8
+     - 644.8
+     - 21.4
    * - ``axil_clk``, TT
-     - 440.0, 483.7
-     - 478.4
+     - 428.9, 471.7
+     - 468.4
+     - 15.5
    * - ``axil_clk``, FF
-     - 343.7, 374.4
-     - 370.6
+     - 334.7, 370.1
+     - 365.0
+     - 12.2
 
-The Liberty figures come from the views of top-final-8 and the mean arrivals from run top-signoff-7. The
-views were written from constraints without port drivers, so the pins' arcs carry no driver delay. For
-``axil_clk``, which reaches only the top's registers, the views' figures bracket the mean arrival. For
-``core_clk`` they lie about 360 ps below it at SS, and match the arrival at the slices' ``core_clk`` pins,
-182.1 to 205.2 ps early and 207.3 to 233.8 ps late at SS on the flow's extraction of top-final-8: the view
-writer appears to take the slices' clock pins as the clock's sinks and to leave out the slices' own
-insertion of about 340 ps. This was inferred from those figures, not traced in the writer. Balance the
-chip's tree to the mean arrivals of this table, and check it with a flat analysis that reads the slices'
-SPEF.
+The Liberty figures come from the views of top-final-11 and the mean arrivals from run top-signoff-9. The
+two count from different edges. The views were written from constraints without port drivers and without
+the 5% derates, so their clock tree paths run from an ideal edge at the pin to the earliest and the latest
+register, a slice's registers included. The mean arrivals count, as sign-off does, from the edge at the
+input of the BUFx2 that the constraints put in front of every input, with the derates; that driver's delay
+at the clock pin is in the last column, and its slow edge at SS adds some tens of ps more in the first
+buffer. The mean arrival is taken over the top's own registers, as the port budgets are, and at each corner
+and for both clocks it lies, less the driver's delay, between the views' minimum and maximum.
+
+The views' clock tree paths are rewritten in the view stage. OpenSTA's model writer picks the earliest and
+the latest sink by their latency with a slice's own insertion counted, but wrote the chosen slice pin's
+arrival without it, so that the views of the candidate before, top-final-10, gave ``core_clk`` a minimum
+of 480.2 ps and a maximum of 264.0 ps at SS (run record *Clock latency in the top's timing views*). Balance
+the chip's tree to the mean arrivals of this table, with your own driver's delay in place of the BUFx2's,
+and check it with a flat analysis that reads the slices' SPEF.
 
 Port budgets
 ------------
@@ -250,8 +258,8 @@ through their inverting output, so a chain may invert its data, and ``tests/scan
 chain's length and polarity. Each slice's four chains hold 735, 735, 734 and 734 flops, and the top's own
 five chains hold 142 flops on ``axil_clk`` (chain 16) and 609, 608, 608 and 608 on ``core_clk`` (chains 17
 to 20), since each runs in one clock domain. No chain is longer than a slice's 735 flops. The scan shift
-simulation flushed every chain of the final netlists of slice-final-4 and top-final-8 with these lengths
-(run record *Own checks on the final databases*, section After the closure stage). Hold both scan controls low in
+simulation flushed every chain of the final netlists of slice-final-7 and top-final-11 with these lengths
+in the release run (*Release 1.0*). Hold both scan controls low in
 functional operation.
 
 The memory BIST runs March C- on all 24 SRAMs at once. Start it with CONTROL.BIST_START over the AXI4-Lite
@@ -266,8 +274,9 @@ Estimates and open items
   at SS and FF, and their power counts at the larger of their Liberty power and the specification's
   estimate. Power, IR drop and the SRAM paths' timing are therefore estimates.
 - The bump model is ideal sources under 16 um pads. Package and bump resistance are not modelled.
-- The top does not pass sign-off. Run top-signoff-7 leaves 11 pass-through input legs over the 0.32 ns
-  slew limit at SS (worst 0.340 ns, with the BUFx2 driver that the constraints assume at every input; a
-  BUFx3 or stronger at the west neighbour puts every leg under it, at 0.294 ns or less on the extraction of
-  top-final-8), and 7,229 DRC markers on the slices' SRAM
-  pin pads that the tool reports at the top alone. Setup, hold, clocks, routing and LVS pass. ``signoff/pending`` lists each open item with its figure.
+- The top does not pass sign-off. Run top-signoff-9 leaves 7 pass-through input legs over the 0.32 ns slew
+  limit at SS (worst ``input123/A`` at 0.340 ns, with the BUFx2 driver that the constraints assume at every
+  input; with a BUFx3 at the west neighbour in its place every leg is under it, at 0.294 ns or less on
+  the extraction of top-signoff-9, in a session of ``scripts/leg_drivers.tcl``), and 6,472 DRC markers on
+  the slices' SRAM pin pads that the tool reports at the top alone. Setup, hold, clocks, routing and LVS pass.
+  ``signoff/pending`` lists each open item with its figure.

@@ -393,6 +393,157 @@ mostly off the die.
 
    VSS drop of the top, before, run top-signoff-1
 
+Release run
+-----------
+
+The release run (*Release 1.0*) gives the drops of slice-signoff-6 and top-signoff-8 on the same databases:
+0.165% on VDD and 0.112% on VSS in the slice, 1.116% and 1.111% in the top. ``scripts/ir_hotspots.py`` on its sign-off
+folders lists these hot spots; ``make signoff`` runs it at both levels.
+
+``dcn_slice``, run slice-signoff-7. The worst points are clock buffers near the slice's lower edge and the
+bank SRAMs; the worst of all uses a third of the slice's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - VDD at (x, y) um
+     - mV
+     - VSS at (x, y) um
+     - mV
+   * - 1
+     - (84.11, 49.41) ``clkload0``
+     - 1.158
+     - (84.51, 49.68) ``clkbuf_1_0__f_core_clk``
+     - 0.787
+   * - 2
+     - (46.98, 28.35) ``clkbuf_leaf_25_core_clk``
+     - 1.037
+     - (46.98, 28.62) ``clkbuf_leaf_25_core_clk``
+     - 0.671
+   * - 3
+     - (147.12, 14.85) ``output233``
+     - 0.653
+     - (133.06, 50.76) ``clkbuf_0_u_mac_array/_06064_``
+     - 0.633
+   * - 4
+     - (36.16, 86.69) ``u_bank3/u_ram``
+     - 0.621
+     - (36.16, 86.30) ``u_bank3/u_ram``
+     - 0.631
+   * - 5
+     - (9.44, 86.69) ``u_bank2/u_ram``
+     - 0.621
+     - (9.44, 86.30) ``u_bank2/u_ram``
+     - 0.631
+   * - 6
+     - (45.25, 8.37) ``clkbuf_0_gen_lane[0].u_lane/_2901_``
+     - 0.617
+     - (9.44, 43.78) ``u_bank0/u_ram``
+     - 0.626
+   * - 7
+     - (9.44, 44.16) ``u_bank0/u_ram``
+     - 0.617
+     - (36.16, 43.78) ``u_bank1/u_ram``
+     - 0.622
+   * - 8
+     - (36.16, 44.16) ``u_bank1/u_ram``
+     - 0.612
+     - (62.32, 109.08) ``clkbuf_0_gen_lane[7].u_lane/_2901_``
+     - 0.604
+   * - 9
+     - (66.58, 30.51) ``clkbuf_0_gen_lane[2].u_lane/_2902_``
+     - 0.600
+     - (64.45, 35.10) ``FILLER_126_1173``
+     - 0.600
+   * - 10
+     - (113.83, 93.15) ``clkbuf_2_0__f_gen_lane[4].u_lane/_2900_``
+     - 0.583
+     - (142.29, 48.60) ``clkbuf_1_1__f__0920_``
+     - 0.562
+
+``dcn_top``, run top-signoff-9. As in top-signoff-2 and top-signoff-7, the worst points are the slices'
+supply nodes and the accumulator SRAMs. The grid is unchanged since top-signoff-7 (1.038%); the top's load
+rose from 183.3 to 196.1 mW with the slices' power (39.02 to 41.95 mW each), and the drop about in
+proportion, to 59% of the top's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - VDD at (x, y) um
+     - mV
+     - VSS at (x, y) um
+     - mV
+   * - 1
+     - (75.38, 66.18) ``u_slice2``
+     - 7.812
+     - (299.59, 208.26) ``u_slice1``
+     - 7.779
+   * - 2
+     - (75.38, 208.65) ``u_slice0``
+     - 7.470
+     - (299.59, 66.56) ``u_slice3``
+     - 7.360
+   * - 3
+     - (218.03, 25.15) ``u_acc1/u_ram``
+     - 6.489
+     - (75.38, 208.26) ``u_slice0``
+     - 5.363
+   * - 4
+     - (218.03, 75.17) ``u_acc0/u_ram``
+     - 6.456
+     - (75.38, 66.56) ``u_slice2``
+     - 5.193
+   * - 5
+     - (299.59, 66.18) ``u_slice3``
+     - 5.325
+     - (211.41, 39.96) ``clkmem_u_acc1_u_ram_rclk``
+     - 4.018
+   * - 6
+     - (299.59, 208.65) ``u_slice1``
+     - 5.273
+     - (219.51, 146.34) ``output1039``
+     - 3.569
+   * - 7
+     - (211.14, 79.11) ``delaybuf_36_core_clk``
+     - 4.386
+     - (211.41, 90.18) ``clkmem_u_acc0_u_ram_rclk``
+     - 3.368
+   * - 8
+     - (211.14, 68.85) ``u_accumulator/delaybuf_26_core_clk``
+     - 3.819
+     - (218.03, 24.77) ``u_acc1/u_ram``
+     - 3.334
+   * - 9
+     - (219.51, 130.95) ``output1129``
+     - 3.806
+     - (219.51, 139.86) ``output966``
+     - 3.322
+   * - 10
+     - (211.46, 39.69) ``FILLER_142_3894``
+     - 3.616
+     - (165.78, 147.42) ``clkbalance_10510543``
+     - 3.242
+
+The maps of the release run, drawn by ``scripts/ir_map.py`` from its ``ir`` folders:
+
+.. figure:: images/ir_dcn_slice_VDD_slice-signoff-7.png
+
+   VDD drop of the slice, release run slice-signoff-7
+
+.. figure:: images/ir_dcn_slice_VSS_slice-signoff-7.png
+
+   VSS drop of the slice, release run slice-signoff-7
+
+.. figure:: images/ir_dcn_top_VDD_top-signoff-9.png
+
+   VDD drop of the top, release run top-signoff-9
+
+.. figure:: images/ir_dcn_top_VSS_top-signoff-9.png
+
+   VSS drop of the top, release run top-signoff-9
+
 Estimates
 ---------
 

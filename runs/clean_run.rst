@@ -143,8 +143,8 @@ picks the register nearest the mean arrival over the slices' registers as well a
 ``u_slice0/u_mac_array/gen_column[0].half_s10[34]`` at 324.2 ps, 29 ps before the mean over the top's own
 registers that sign-off gives (353.3 ps), and the leg's hold budget counts from it. The specification and
 the top's sign-off count the port budgets from the top's registers, where this path passes. The flat check
-thus reads input hold 29 ps stricter and setup 29 ps looser than the budget that the block states. It stays a
-listed miss in ``signoff/pending``; no attempt on it has been made yet.
+thus reads input hold 29 ps stricter and setup 29 ps looser than the budget that the block states. The next
+commits fixed the reference (*Flat timing's port reference*).
 
 *Not from this run.* The README's layout picture is still that of top-final-8. The hand-off that the run
 wrote named the runs top-final-8 and top-signoff-7 in its manifest, because the manifest takes the run's
@@ -153,3 +153,67 @@ name from the last rows of the runs table, which the running checkout did not ye
 and top-signoff-8; the manifest names slice-final-6, top-final-10 and top-signoff-8 and ends
 ``handoff_manifest: PASS``. Its writer commit reads ``4017bca+modified``, the modification being the runs
 table and the sign-off record.
+
+Release run, commit abf3f75
+---------------------------
+
+Two changes came after the second run: flat timing takes the port budgets' reference from the top's own
+registers (commit 5c66a93, *Flat timing's port reference*), and the view stage rewrites the clock tree paths
+that the model writer gets wrong (commit abf3f75, *Clock latency in the top's timing views*). The Makefile now
+pins ``THREADS`` at 12 (commit 8d4cc33), the count that these runs use, so that ``make signoff`` repeats them
+as it stands.
+
+``make signoff`` then ran once, uninterrupted, in a fresh clone of abf3f75 with an empty ``build/``, from
+17:37 to 20:29 UTC (2 h 51 min), and ended with exit 2 on one listed miss, ``flat timing``. A first start at
+8d4cc33 had been stopped in the slice's synthesis after five minutes to take in the views fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - run
+   * - slice flow
+     - final database, 48,614 cells, no router marker
+     - slice-final-7
+   * - slice sign-off
+     - ``SIGNOFF PASS dcn_slice: 27 passed`` (lock not applicable outside the working copy): setup +23.9 ps at
+       SS, hold +11.1 ps at SS and +2.3 ps at FF, IR 0.165% VDD and 0.112% VSS, 41.95 mW, clock slew 44.0 ps
+     - slice-signoff-7
+   * - slice own checks
+     - scan shift, level figures (SLVT 25.5%), IR hot spots: pass
+     - slice-signoff-7
+   * - top flow
+     - final database, 19,645 placed cells, no router marker
+     - top-final-11
+   * - top sign-off
+     - ``SIGNOFF OPEN dcn_top: 26 passed; open: drc, electrical``: setup +10.4 ps at SS, hold +10.1 ps at SS
+       and +4.1 ps at FF, clock slew 58.9 ps, IR 1.116% VDD and 1.111% VSS, 196.1 mW, routing and LVS clean;
+       7 legs over the slew limit at SS (worst ``input123/A`` 0.340 ns) and 6,472 M4.W.3 markers on slice SRAM
+       pins
+     - top-signoff-9
+   * - top own checks and hand-off
+     - scan shift (21 chains, 14,327 scan flops), four-state reset, level figures, IR hot spots, DRC markers on
+       SRAM pins (6,472 of 6,472 on a pin): pass; hand-off manifest PASS
+     - top-signoff-9
+   * - flat timing
+     - fails only on the same 7 legs' slew at SS; setup +10.4 ps at SS, hold +4.1 ps at FF, shift mode +20.0 ps
+       at SS and +7.8 ps at FF
+     - flat-timing-9
+
+*Repeatability.* Every figure in the two sign-off reports (``report.json``) equals that of slice-signoff-6 and
+top-signoff-8 but the bench's run time, and the top's final database is byte for byte that of top-final-10
+(SHA-256 ``369f1f53...``), although the second run had restarted the slice from its clock tree and the top's
+closure scripts changed while it ran. At a fixed thread count the flow repeats exactly. The GDS files differ
+in their time stamps only.
+
+*Views.* The slice's views are the same as before; the rewrite left every value as written. The top's
+``core_clk`` clock tree paths now read 480.2 to 562.0 ps rising at SS (they read 480.2 and 264.0 in
+top-final-10), 361.2 to 426.0 at TT and 289.0 to 353.4 at FF, and ``clock_tree_paths.tcl`` passed at every
+corner.
+
+*Hand-off.* The run's own hand-off named the runs of the last table rows that its checkout held
+(slice-final-6, top-final-10, top-signoff-8). It was written again with ``make -f flow/Makefile
+top-handoff`` from a working copy of commit 1cb173f, whose runs table holds this run's rows, on the run's
+``build/``; the manifest names slice-final-7, top-final-11 and top-signoff-9 for every file, records the
+writer's commit, and ends ``handoff_manifest: PASS``.

@@ -69,6 +69,10 @@ Both runs on the layouts and extractions of slice-signoff-6 and top-signoff-8, w
 
 With the top's reference, flat timing picks the register that sign-off picked (at SS, the mean is 594.0 ps,
 as sign-off's level figures give), and its setup and hold equal the top's sign-off: +10.4 ps setup at SS and
-+4.1 ps hold at FF, on the same leg. No path inside the slices has less hold slack than that leg in the flat design.
++4.1 ps hold at FF, on the same leg. No path inside the slices has less hold slack than that leg in the flat
+design.
 Flat timing still fails, on the 7 pass-through input legs over the slew limit at SS, which are the top's open
 electrical item.
+
+The release run's flat timing (flat-timing-9, on slice-signoff-7 and top-signoff-9 at commit abf3f75) gives
+the figures of flat-timing-7 to the tenth of a ps, on databases equal to the ones before.

@@ -169,4 +169,7 @@ constraints state; or fewer legs per layer, which the 257 pins on two layers of 
 allow, since M4 and M6 already carry a leg on two tracks of every three. On the extraction of top-final-8, a
 BUFx3 at every input leg would put the worst at 0.294 ns and a BUFx4f at 0.272 ns (the same wires timed
 with that driving cell in place of the BUFx2); the integration notes give this to the integrator, and the
-constraints keep the BUFx2. The legs stay open in ``signoff/pending`` with their best figure.
+constraints keep the BUFx2. ``scripts/leg_drivers.tcl`` repeats that analysis on a sign-off run's netlist and
+extraction. On top-signoff-9 it gives 340.0 ps and 7 legs over the limit with the BUFx2, as sign-off does,
+293.9 ps with a BUFx3 and 273.0 ps with a BUFx4f, with no leg over the limit with either. The legs stay open
+in ``signoff/pending`` with their best figure.
