@@ -1,13 +1,17 @@
 Release 1.0
 ===========
 
-Release 1.0 is not made yet. It needs one ``make signoff`` from a clean checkout that passes at both
-levels, or misses that three different attempts could not clear. That run has now been made (*Full sign-off
-from a clean checkout*, second run): the slice is signed off, and the top's sign-off ends ``SIGNOFF OPEN`` on
-the slew of 7 pass-through input legs at SS, which three attempts could not clear, and the DRC tool row. The
-project's flat timing fails on the same legs and on a hold miss of -1.1 ps at FF on one input leg, whose port
-budget it takes from a register inside a slice; that miss has had no attempt, so the release waits for it.
-This record gives the candidate, so that integration can start from its hand-off (*Integration notes*).
+Release 1.0 is the design and flow of commit ``abf3f75``. One ``make signoff`` ran from a clean checkout of
+that commit, uninterrupted, and built both levels from the RTL to their final databases, signed each off, ran
+the project's own checks and wrote the hand-off (*Full sign-off from a clean checkout*, section Release run).
+The slice is signed off. The top's sign-off ends ``SIGNOFF OPEN`` on two items: the slew of 7 pass-through
+input legs at SS, which three different attempts could not clear, and a DRC row that the sign-off tool can't
+judge at the top. The release is made with these two misses, as the closure work allows for misses that three
+attempts could not clear, each listed below and in ``signoff/pending``.
+
+Later commits add the records of this run, the documents, one analysis script
+(``scripts/leg_drivers.tcl``) and the reasons in ``signoff/pending``; nothing that the flow reads changed after
+``abf3f75``.
 
 Commit and runs
 ---------------
@@ -18,17 +22,21 @@ Commit and runs
    * - item
      - value
    * - release commit
-     - none yet; the candidate's flow ran at 4cd76f2, with the top's closure stage and later at 4017bca
+     - ``abf3f75``; ``make signoff`` in a fresh clone, 17:37 to 20:29 UTC on 2026-12-25, 12 threads
    * - slice final database
-     - slice-final-6 (commit 4cd76f2)
+     - slice-final-7
    * - top final database
-     - top-final-10 (4cd76f2 to the channel stage, 4017bca from the closure stage)
+     - top-final-11 (byte for byte the database of top-final-10 of the run before)
    * - slice sign-off
-     - slice-signoff-6, and the same database under ``--release`` (slice-release-1)
+     - slice-signoff-7, and the same database under ``--release`` (slice-release-2)
    * - top sign-off
-     - top-signoff-8
+     - top-signoff-9, and the same database under ``--release`` (top-release-3)
+   * - flat timing
+     - flat-timing-9
    * - hand-off
-     - ``build/handoff/manifest.csv`` names the run and commit of every file
+     - ``build/handoff/manifest.csv`` names slice-final-7, top-final-11 or top-signoff-9 and the commit of
+       every file; written again from a working copy of ``1cb173f`` (the runs table with this run's rows) on
+       the run's ``build/``, ``handoff_manifest: PASS``
 
 Verdicts
 --------
@@ -40,17 +48,18 @@ Verdicts
      - command
      - verdict
    * - ``dcn_slice``
-     - ``signoff run signoff/dcn_slice.toml``, run slice-signoff-6 (outside the working copy, so without the lock check)
+     - ``signoff run signoff/dcn_slice.toml``, run slice-signoff-7 (in the clone, so without the lock check)
      - ``SIGNOFF PASS dcn_slice: 27 passed``
    * - ``dcn_slice``
-     - ``signoff run signoff/dcn_slice.toml --release``
-     - ``SIGNOFF PASS dcn_slice: 29 passed``
+     - ``signoff run signoff/dcn_slice.toml --release``, run slice-release-2, from the working copy
+     - ``SIGNOFF PASS dcn_slice: 29 passed`` (lock and record pass)
    * - ``dcn_top``
-     - ``signoff run signoff/dcn_top.toml``, run top-signoff-8 (outside the working copy)
+     - ``signoff run signoff/dcn_top.toml``, run top-signoff-9 (in the clone)
      - ``SIGNOFF OPEN dcn_top (not signed off): 26 passed; open: drc, electrical``
    * - ``dcn_top``
-     - ``signoff run signoff/dcn_top.toml --release``, run top-release-2 on top-final-10, from the working copy
-     - ``SIGNOFF FAIL dcn_top (not signed off): 28 passed; failed: drc, electrical`` (the two open items; lock and record pass)
+     - ``signoff run signoff/dcn_top.toml --release``, run top-release-3, from the working copy
+     - ``SIGNOFF FAIL dcn_top (not signed off): 28 passed; failed: drc, electrical`` (the two open items; lock
+       and record pass)
 
 The top's open items fail the release bars, so its ``--release`` run fails by design.
 
@@ -62,8 +71,8 @@ Figures
 
    * - figure
      - specification
-     - slice, slice-signoff-6
-     - top, top-signoff-8
+     - slice, slice-signoff-7
+     - top, top-signoff-9
    * - setup, func, SS
      - 0 ps or more at 1.0 GHz
      - +23.9 ps
@@ -72,9 +81,9 @@ Figures
      - 0 ps or more
      - +11.1 ps at SS, +2.3 ps at FF
      - +10.1 ps at SS, +4.1 ps at FF
-   * - flat timing across the hierarchy, func (flat-timing-6)
+   * - flat timing across the hierarchy, func (flat-timing-9)
      - 0 ps or more
-     - setup +12.3 ps at SS, hold +10.1 ps at SS and -1.1 ps at FF (one input leg, see below)
+     - setup +10.4 ps at SS, hold +10.1 ps at SS and +4.1 ps at FF
      -
    * - static IR drop at virus power
      - 0.5% slice, 1.9% top
@@ -88,37 +97,52 @@ Figures
      - 60 ps
      - 44.0 ps
      - 58.9 ps
+   * - slew
+     - 0.32 ns
+     - clean
+     - 7 input legs over at SS, worst 0.340 ns
    * - DRC, LVS
      - clean
      - clean
      - 6,472 DRC markers inside the slices (tool limit); LVS clean
    * - scan shift and four-state reset on the final netlists; BIST in sign-off's gatesim
      - pass
-     - pass (slice-final-6, slice-signoff-6)
-     - pass (top-final-10, top-signoff-8)
+     - pass (slice-final-7, slice-signoff-7)
+     - pass (top-final-11, top-signoff-9)
 
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` for the candidate:
+These are the rows of ``signoff/pending``:
 
 - Slew: 7 pass-through input legs over the 0.32 ns limit at SS, none at TT or FF, worst ``input123/A`` at
-  0.340 ns (11 in top-signoff-7). A leg is 155 um of wire through a channel without rows, driven by the
-  BUFx2 that the constraints give every input, on two tracks of every three of M4 and M6. Three attempts took
-  the legs from 97 pins and 0.494 ns (*Pass-through legs on M4 and M6*).
+  0.340 ns. A leg is 155 um of wire through a channel without rows, driven by the BUFx2 that the constraints
+  give every input, on two tracks of every three of M4 and M6. Three attempts took the legs from 97 pins and
+  0.494 ns (*Pass-through legs on M4 and M6*). With a BUFx3 at the west neighbour every leg would be under
+  the limit, at 0.294 ns or less (``scripts/leg_drivers.tcl`` on top-signoff-9); the constraints keep the
+  BUFx2 that the specification states.
 - DRC: 6,472 M4.W.3 markers, every one on a slice's via pad over an M4 pin of the slice's SRAMs. The
   sign-off draws LEF pins only for black boxes at the level that it checks, so at the top each pad stands
-  alone. The slice's own run draws the pins and passes. This is a tool limit, retried in top-signoff-6,
-  top-signoff-7 and top-signoff-8 with the same result, and ``scripts/drc_memory_pins.py`` confirms that every
-  marker lies on such a pin.
-- Flat timing (run flat-timing-6, ``scripts/flat_timing.tcl``): the same 7 legs over the slew limit at SS,
-  and hold -1.1 ps at FF from ``pt_in_data[181]`` to ``u_passthrough/west_data[181]``. Flat timing takes
-  that leg's budget from a register inside ``u_slice0``, 29 ps before the mean over the top's registers that
-  the specification and sign-off use (*Full sign-off from a clean checkout*). No attempt has been made on it.
+  alone; the slice's own run draws the pins and passes. This is a tool limit, tried again in runs
+  top-drc-retry-1 and top-signoff-9 with the same result, and ``scripts/drc_memory_pins.py`` finds every
+  marker on such a pin.
+- Flat timing (run flat-timing-9, ``scripts/flat_timing.tcl``): the same 7 legs over the slew limit at SS, and
+  nothing else. Its hold miss of the candidate before came from the port budgets' reference, which now is the
+  top's as in sign-off (*Flat timing's port reference*).
 
 The scan shift simulation and the four-state reset check pass on the final netlists of both levels, and the
-gate-level BIST run, with its failing-compare case, passes in sign-off's gatesim check (run record *Own
-checks on the final databases*).
+gate-level BIST run, with its failing-compare case, passes in sign-off's gatesim check at both levels.
+
+Weaknesses
+----------
+
+- The slice's hold at FF has 2.3 ps to spare, and the top's clock slew 1.1 ps (58.9 against 60 ps); two of the
+  top's registers stand 59 and 63 um from their leaf buffer with no leaf of their root within reach.
+- The release repeats exactly only at 12 threads, which the Makefile pins; another count gives other
+  databases, which have not been signed off.
+- The top's timing views' clock tree paths are rewritten from OpenSTA's latency report because its model
+  writer drops the slices' insertion; the rewrite was checked against the writer's own values where those are
+  right, not against another tool.
 
 Estimates
 ---------

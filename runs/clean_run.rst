@@ -217,3 +217,9 @@ corner.
 top-handoff`` from a working copy of commit 1cb173f, whose runs table holds this run's rows, on the run's
 ``build/``; the manifest names slice-final-7, top-final-11 and top-signoff-9 for every file, records the
 writer's commit, and ends ``handoff_manifest: PASS``.
+
+*Release verdicts.* From a working copy of commit 1cb173f with ``build/`` linked to the run's, so that the
+lock check can read the locked limits: ``signoff run signoff/dcn_slice.toml --release`` gave ``SIGNOFF PASS
+dcn_slice: 29 passed`` (slice-release-2), and ``signoff run signoff/dcn_top.toml --release`` gave ``SIGNOFF
+FAIL dcn_top (not signed off): 28 passed; failed: drc, electrical`` (top-release-3), the two open items, which
+the release bars fail. Lock and record pass at both levels.

@@ -103,3 +103,5 @@ slice-signoff-7,abf3f75,dcn_slice,sign-off,23.9,0,2.3,,0,,37117,"release run: SI
 top-final-11,abf3f75,dcn_top,final,+5.5,0,+5.5,0,0,,19645,"release run: 6_final.odb byte for byte that of top-final-10 (SHA-256 369f1f53); views with the rewritten clock tree paths"
 top-signoff-9,abf3f75,dcn_top,sign-off,10.4,0,4.1,,0,,10672,"release run: SIGNOFF OPEN 26 passed; open drc (tool row, 6,472 M4.W.3) and electrical (7 legs at SS, worst input123/A 0.340 ns); every figure of report.json equal to top-signoff-8 but the bench's run time; own checks pass: scan shift (21 chains), four-state reset, level figures, IR hot spots, DRC markers on SRAM pins; hand-off manifest PASS"
 flat-timing-9,abf3f75,both,flat timing,10.4,0,4.1,,,,,"release run, on slice-signoff-7 and top-signoff-9: fails only on the 7 legs over the slew limit at SS; hold +4.1 FF, shift SS +20.0 FF +7.8"
+slice-release-2,1cb173f,dcn_slice,sign-off --release,23.9,0,2.3,,0,,37117,"release run's slice-final-7 from a working copy of 1cb173f (design and flow of abf3f75): SIGNOFF PASS 29 passed; lock and record pass"
+top-release-3,1cb173f,dcn_top,sign-off --release,10.4,0,4.1,,0,,10672,"release run's top-final-11 from a working copy of 1cb173f (design and flow of abf3f75): SIGNOFF FAIL 28 passed; failed drc (tool row) and electrical (7 legs), the two open items, which the release bars fail; lock and record pass"

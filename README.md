@@ -8,51 +8,58 @@ a power-virus load.
 
 ![dcn_top routed, with its four slices drawn in place](doc/images/dcn_top_final.png)
 
-*The routed top (run top-final-8) with each slice's final placement (run slice-final-4) drawn in its
-orientation: SRAMs red, standard cells blue, channels and the slices' bank pin channels yellow. Drawn by
-`scripts/layout_picture.py`.*
+*The routed top of release 1.0 (run top-final-11) with each slice's final placement (run slice-final-7) drawn
+in its orientation: SRAMs red, standard cells blue, channels and the slices' bank pin channels yellow. Drawn
+by `scripts/layout_picture.py`.*
 
-The slice is **signed off**: in the clean run below, run slice-signoff-6 gives SIGNOFF PASS with all 27
-checks that apply outside the working copy, and `signoff run --release` passes on the same database from the
-working copy (slice-release-1, 29 checks). The top is **not signed off**. `make signoff` has now run from a
-clean checkout (commit 4cd76f2, with the top's closure stage and everything after it at 4017bca; see
-`runs/clean_run.rst`). Its top sign-off, run top-signoff-8, passes 26 checks, among them setup, hold,
-clocks, IR drop, routing, LVS, structure, crossings, the gate-level bench and equivalence, and leaves two
-items open in `signoff/pending`: 7 pass-through input legs over the slew limit at SS (worst 0.340 ns against
-0.32), which three attempts could not clear, and a DRC tool limit. The project's flat timing across the
-hierarchy (run flat-timing-6) fails on the same legs' slew and on a hold miss of -1.1 ps at FF on one input
-leg, whose port budget it counts from a register inside a slice, 29 ps before the reference that the
-specification and sign-off use; that miss has had no attempt yet, so release 1.0 is not made. The RTL was
-frozen at commit 35891e8; a test-only scan port pair was added after it (`runs/rtl_freeze.rst`).
+**Release 1.0 is commit abf3f75** (`doc/release.rst`). One `make signoff` ran uninterrupted from a clean
+checkout of that commit (2 h 51 min on 12 threads, `runs/clean_run.rst`, section Release run). The later
+commits add records, documents and one analysis script (`scripts/leg_drivers.tcl`), and change nothing that
+the flow or sign-off reads but the reasons in `signoff/pending`.
+
+The slice is **signed off**: run slice-signoff-7 gives SIGNOFF PASS with all 27 checks that apply outside the
+working copy, and `signoff run --release` from the working copy gives SIGNOFF PASS with 29 checks (slice-release-2). The top is **not
+signed off**: run top-signoff-9 passes 26 checks, among them setup, hold, clocks, IR drop, routing, LVS,
+structure, crossings, the gate-level bench and equivalence, and leaves two items open in `signoff/pending`:
+7 pass-through input legs over the slew limit at SS (worst 0.340 ns against 0.32), which three attempts could
+not clear, and a DRC tool limit; `--release` gives SIGNOFF FAIL on those two items, with 28 checks passed (top-release-3). The project's own checks pass on the final
+databases, but flat timing, which fails on the same 7 legs' slew and nothing else (run flat-timing-9). The
+RTL was frozen at commit 35891e8; a test-only scan port pair was added after it (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at SS, func | 1.0 GHz | slice +23.9 ps; top +10.4 ps; flat +12.3 ps | slice-signoff-6, top-signoff-8, flat-timing-6 |
-| hold | 0 ps or more | slice +2.3 ps at FF; top +10.1 ps at SS, +4.1 ps at FF; flat -1.1 ps at FF (one input leg, see above) | slice-signoff-6, top-signoff-8, flat-timing-6 |
-| axil_clk, scan shift | 500 MHz, 100 MHz | timed by sign-off in modes func and shift at SS, TT and FF | slice-signoff-6, top-signoff-8 |
+| core_clk at SS, func | 1.0 GHz | slice +23.9 ps; top +10.4 ps; flat +10.4 ps | slice-signoff-7, top-signoff-9, flat-timing-9 |
+| hold | 0 ps or more | slice +11.1 ps at SS, +2.3 ps at FF; top +10.1 ps at SS, +4.1 ps at FF; flat +4.1 ps at FF | slice-signoff-7, top-signoff-9, flat-timing-9 |
+| axil_clk, scan shift | 500 MHz, 100 MHz | timed by sign-off in modes func and shift at SS, TT and FF | slice-signoff-7, top-signoff-9 |
 | uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every mode's constraints; 30 ps hold between the two clocks | `flow/constraints/` |
-| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.165% VDD, 0.112% VSS; top 1.116% VDD, 1.111% VSS | slice-signoff-6, top-signoff-8 |
-| power at the virus load | estimate | slice 41.95 mW; top with slices 196.1 mW | slice-signoff-6, top-signoff-8 |
-| slew | 0.32 ns | slice clean; top 7 pass-through input legs at SS, worst 0.340 ns; every other pin, the slices' pins too, under the limit | slice-signoff-6, top-signoff-8, flat-timing-6 |
-| clock slew | 60 ps | slice 44.0 ps; top 58.9 ps | slice-signoff-6, top-signoff-8 |
-| routing | no marker | slice 0; top 0 | slice-signoff-6, top-signoff-8 |
-| DRC and LVS | clean | slice clean; top LVS clean, 6,472 DRC markers inside the slices (tool limit, see below) | slice-signoff-6, top-signoff-8 |
+| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.165% VDD, 0.112% VSS; top 1.116% VDD, 1.111% VSS | slice-signoff-7, top-signoff-9 |
+| power at the virus load | estimate | slice 41.95 mW; top with slices 196.1 mW | slice-signoff-7, top-signoff-9 |
+| slew | 0.32 ns | slice clean; top 7 pass-through input legs at SS, worst 0.340 ns; every other pin, the slices' pins too, under the limit | slice-signoff-7, top-signoff-9, flat-timing-9 |
+| clock slew | 60 ps | slice 44.0 ps; top 58.9 ps | slice-signoff-7, top-signoff-9 |
+| routing | no marker | slice 0; top 0 | slice-signoff-7, top-signoff-9 |
+| DRC and LVS | clean | slice clean; top LVS clean, 6,472 DRC markers inside the slices (tool limit, see below) | slice-signoff-7, top-signoff-9 |
 | outline | slice 148.6 x 130.7 um, die 375 x 275 um | as derived, a sign-off goal at both levels | `runs/rtl_freeze.rst` |
-| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized | slice-signoff-6, top-signoff-8 |
+| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized | slice-signoff-7, top-signoff-9 |
 | throughput | 990 samples per 1,000 cycles | 1,000 | bench `test=workload` |
-| scan chains | no chain longer than a slice's | slices 735 to 734, top 142, 609, 608, 608, 608 | `runs/scan_shift.rst` |
+| scan chains | no chain longer than a slice's | slices 735 to 734, top 142, 609, 608, 608, 608 | release run, `runs/scan_shift.rst` |
 
-Each run and the commit that made it are in `runs/runs.csv`. The figures come from the clean run: slice-final-6
-and slice-signoff-6 from commit 4cd76f2, top-final-10, top-signoff-8 and flat-timing-6 from 4cd76f2 with the
-top's closure stage and later at 4017bca. The layout picture is still of top-final-8 (commit 33d54e4).
+Each run and the commit that made it are in `runs/runs.csv`; every figure above comes from the release run at
+commit abf3f75. The slice's cell count is 1.4 times the specification's estimate of 26,000, under its
+ceiling; the top's 10,672 are under its 16,000.
 
-Records: `runs/clean_run.rst` (the full run from a clean checkout), `runs/slice_closure.rst` (grid edge, bank gap, slew margin, clock sink ECO), `runs/top_grid.rst`
+Closed: setup and hold in both modes at both levels and across the hierarchy, clocks, IR drop at both levels,
+routing, LVS, the slice's DRC, structure, crossings, equivalence, the bench and mutants, scan, BIST and the
+four-state reset on the final netlists, and the hand-off. Open: the top's 7 legs' slew (three attempts,
+`runs/top_pass_through_legs.rst`) and the top's DRC tool row.
+
+Records: `runs/clean_run.rst` (the runs from a clean checkout, the release run among them), `runs/slice_closure.rst` (grid edge, bank gap, slew margin, clock sink ECO), `runs/top_grid.rst`
 (the mesh from its drop budget), `runs/top_drc_lvs.rst` (the GDS merge's via cells), `runs/top_timing_causes.rst`
 and `runs/top_closure.rst` (the first rebuilt top), `runs/top_pass_through_legs.rst` (the legs' pins, routing
-and blocked tracks, and what limits them), `runs/top_crossing_hold.rst` (hold between the two clocks) and
-`runs/top_closure_eco.rst` (the closure stage on the routed top). The IR method and hot spots
-are in `doc/ir.rst`, the integrator's notes in `doc/integration.rst`. Release 1.0 is not made yet;
-`doc/release.rst` records the candidate and what it waits for.
+and blocked tracks, and what limits them), `runs/top_crossing_hold.rst` (hold between the two clocks),
+`runs/top_closure_eco.rst` (the closure stage on the routed top), `runs/flat_timing_reference.rst` (flat
+timing's port reference) and `runs/top_views_latency.rst` (the clock latency in the top's timing views). The IR
+method and hot spots are in `doc/ir.rst`, the integrator's notes in `doc/integration.rst`, the release record in
+`doc/release.rst`.
 
 One item stands in for a sign-off check that can't serve the design: at the top, sign-off draws LEF pins
 only for the SRAMs placed at that level, so the via pads on the slice SRAMs' pins read as width faults
@@ -62,7 +69,15 @@ such marker lies on an SRAM pin of a slice.
 The project's own checks cover what the sign-off command doesn't: a scan shift simulation through every
 chain, a four-state reset simulation of the final netlists in Icarus, flat timing and slew across the
 hierarchy in sta, the level figures (SLVT share, channels, clock insertion and skew), the ten worst IR hot spots, the bump
-map, the floorplan check and the DRC markers on slice SRAM pins.
+map, the floorplan check, the DRC markers on slice SRAM pins, and the clock tree paths of each timing view.
+
+## Hand-off
+
+`make` (or `make signoff`) writes `build/handoff/` from the final databases, with `manifest.csv` naming the run
+and commit of every file: the GDS of the top with the slices merged and of the slice; the LEF abstracts of both
+(the top's M9 supply pins under the bumps); Liberty at SS, TT and FF of both, each corner written in a session of
+its own without port drivers; the netlists for timing and for LVS; SPEF of each level; the SDC of each mode; the
+bump map with its picture and each bump's current at the virus load. `doc/integration.rst` says how to use them.
 
 ## Using it
 
