@@ -9,9 +9,9 @@ input legs at SS, which three different attempts could not clear, and a DRC row 
 judge at the top. The release is made with these two misses, as the closure work allows for misses that three
 attempts could not clear, each listed below and in ``signoff/pending``.
 
-Later commits add the records of this run, the documents, one analysis script
-(``scripts/leg_drivers.tcl``) and the reasons in ``signoff/pending``; nothing that the flow reads changed after
-``abf3f75``.
+Later commits add the records of this run, the documents and one analysis script
+(``scripts/leg_drivers.tcl``). Of what the flow and sign-off read they change only the runs table, from which
+the hand-off's manifest takes its run names, and the reasons in ``signoff/pending``.
 
 Commit and runs
 ---------------

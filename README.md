@@ -14,16 +14,18 @@ by `scripts/layout_picture.py`.*
 
 **Release 1.0 is commit abf3f75** (`doc/release.rst`). One `make signoff` ran uninterrupted from a clean
 checkout of that commit (2 h 51 min on 12 threads, `runs/clean_run.rst`, section Release run). The later
-commits add records, documents and one analysis script (`scripts/leg_drivers.tcl`), and change nothing that
-the flow or sign-off reads but the reasons in `signoff/pending`.
+commits add records, documents and one analysis script (`scripts/leg_drivers.tcl`). Of what the flow and
+sign-off read they change only the runs table, from which the hand-off's manifest takes its run names, and the
+reasons in `signoff/pending`.
 
 The slice is **signed off**: run slice-signoff-7 gives SIGNOFF PASS with all 27 checks that apply outside the
-working copy, and `signoff run --release` from the working copy gives SIGNOFF PASS with 29 checks (slice-release-2). The top is **not
-signed off**: run top-signoff-9 passes 26 checks, among them setup, hold, clocks, IR drop, routing, LVS,
+working copy, and `signoff run --release` from the working copy gives SIGNOFF PASS with 29 checks
+(slice-release-2). The top is **not signed off**: run top-signoff-9 passes 26 checks, among them setup, hold, clocks, IR drop, routing, LVS,
 structure, crossings, the gate-level bench and equivalence, and leaves two items open in `signoff/pending`:
 7 pass-through input legs over the slew limit at SS (worst 0.340 ns against 0.32), which three attempts could
-not clear, and a DRC tool limit; `--release` gives SIGNOFF FAIL on those two items, with 28 checks passed (top-release-3). The project's own checks pass on the final
-databases, but flat timing, which fails on the same 7 legs' slew and nothing else (run flat-timing-9). The
+not clear, and a DRC tool limit; `--release` gives SIGNOFF FAIL on those two items, with 28 checks passed
+(top-release-3). The project's own checks pass on the final databases, but flat timing, which fails on the
+same 7 legs' slew and nothing else (run flat-timing-9). The
 RTL was frozen at commit 35891e8; a test-only scan port pair was added after it (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
