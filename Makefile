@@ -7,6 +7,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 # The flow's thread count, pinned: runs repeat exactly only at a fixed count, and the recorded runs used 12.
 THREADS ?= 12
+# The outline: compact (release 1.1 on) or 1.0 (release 1.0's, with its own bump sources)
+export OUTLINE ?= compact
 FLOW := $(MAKE) -j1 -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF_OUT := build/signoff-runs
 
@@ -44,7 +46,7 @@ ci-function:
 ci-flow:
 	$(FLOW) slice-ci
 	openroad -python -exit scripts/floorplan_check.py --floorplan build/flow/ci/dcn_slice/2_floorplan.odb \
-	  --placed build/flow/ci/dcn_slice/5_1_global_place.odb --settings flow/dcn_slice/layout.cfg \
+	  --placed build/flow/ci/dcn_slice/5_1_global_place.odb --settings flow/dcn_slice/layout.cfg flow/dcn_slice/outline-$(OUTLINE).cfg \
 	  --limits signoff/dcn_slice.limits.toml
 	signoff run signoff/dcn_slice.toml --early build/flow/ci/dcn_slice/5_1_global_place.odb -j 4 \
 	  --out $(SIGNOFF_OUT)/slice_early
@@ -65,7 +67,7 @@ signoff:
 	$(FLOW) slice-final
 	$(FLOW) slice-views
 	$(MAKE) -j2 signoff-slice-checks signoff-top-flow
-	$(call check,signoff run signoff/dcn_top.toml -j $(THREADS) --record,dcn_top: signoff run)
+	$(call check,signoff run signoff/dcn_top.toml -D outline=$(OUTLINE) -j $(THREADS) --record,dcn_top: signoff run)
 	$(call check,$(FLOW) top-handoff,hand-off views)
 	$(call check,openroad -python -exit scripts/drc_memory_pins.py --violations build/signoff/dcn_top/drc/violations.txt \
 	  --top-odb build/flow/dcn_top/6_final.odb --slice-odb build/flow/dcn_slice/6_final.odb --rule M4.W.3,dcn_top: DRC markers on slice SRAM pins)

@@ -11,6 +11,8 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR := $(PROJECT_DIR)/flow
 BUILD_DIR ?= $(PROJECT_DIR)/build/flow
 THREADS ?= 8
+# The outline: compact (release 1.1 on) or 1.0 (release 1.0's)
+OUTLINE ?= compact
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: help
@@ -58,7 +60,13 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
 export FLOW_DIR
 export VARS_TCL := $(ORFS_DIR)/objects/asap7/$(LEVEL)/base/vars.tcl
-export LAYOUT_SETTINGS := $(FLOW_DIR)/$(LEVEL)/layout.cfg
+# The outline's settings add the figures that differ between release 1.0's outline and the compact one
+export OUTLINE
+LAYOUT_SETTINGS := $(FLOW_DIR)/$(LEVEL)/layout.cfg $(FLOW_DIR)/$(LEVEL)/outline-$(OUTLINE).cfg
+ifeq ($(wildcard $(FLOW_DIR)/$(LEVEL)/outline-$(OUTLINE).cfg),)
+$(error OUTLINE=$(OUTLINE) names no outline: flow/$(LEVEL)/outline-$(OUTLINE).cfg does not exist)
+endif
+export LAYOUT_SETTINGS
 export FLOW_SDC := $(FLOW_DIR)/constraints/$(LEVEL).func.sdc $(FLOW_DIR)/constraints/$(LEVEL).ports.sdc
 
 # Run one OpenROAD stage: script, input database, output database
@@ -127,8 +135,8 @@ BUMP_SOURCE ?= 6_final.odb
 stage-bumps: | $(LEVEL_DIR)/$(BUMP_SOURCE)
 	openroad -python -exit $(PROJECT_DIR)/scripts/bump_map.py --odb $(LEVEL_DIR)/$(BUMP_SOURCE) \
 	  --map $(LEVEL_DIR)/bump_map.csv --sources $(LEVEL_DIR)/power_sources.toml 2>&1 | tee $(LEVEL_DIR)/logs/bumps.log
-	diff $(PROJECT_DIR)/signoff/$(LEVEL).power.toml $(LEVEL_DIR)/power_sources.toml || \
-	  { echo "The bump sources differ from signoff/$(LEVEL).power.toml: copy them there if the outline changed"; exit 1; }
+	diff $(PROJECT_DIR)/signoff/$(LEVEL).power.$(OUTLINE).toml $(LEVEL_DIR)/power_sources.toml || \
+	  { echo "The bump sources differ from signoff/$(LEVEL).power.$(OUTLINE).toml: copy them there if the outline changed"; exit 1; }
 
 $(LEVEL_DIR)/3_pdn.odb:
 	$(MAKE) -f $(FLOW_DIR)/Makefile stage-pdn
@@ -276,6 +284,29 @@ stage-gds: | $(LEVEL_DIR)/6_final.odb
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(LEVEL_DIR)/6_final.gds \
 	  -rd tech_file=$(LEVEL_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LEVEL_DIR)/logs/6_gds.log
+
+# The pass-through legs alone, routed and extracted on the top's clock-tree database, and their slew at SS with
+# the constraints' driver and stronger ones (judges an outline before the top is routed)
+.PHONY: stage-legs
+stage-legs: export CLOCK_TREE_BUILT := 1
+stage-legs: export LEGS_DIR := $(LEVEL_DIR)/legs
+stage-legs: | $(LEVEL_DIR)/6_1_cts.odb
+	$(call stage,$(FLOW_DIR)/$(LEVEL)/legs.tcl,6_1_cts.odb,6_1_legs.odb)
+	cd $(PROJECT_DIR) && LEG_NETLIST=$(LEVEL_DIR)/legs/dcn_top.v LEG_SPEF=$(LEVEL_DIR)/legs/legs.spef LEG_VARS=$(VARS_TCL) \
+	  SLICE_VIEWS=$(BUILD_DIR)/dcn_slice/views sta -no_init -exit scripts/leg_drivers.tcl 2>&1 | tee $(LEVEL_DIR)/logs/6_1_legs_drivers.log
+
+# Congestion map of the global-route database: the heat map by global-route cell and its picture
+.PHONY: stage-congestion
+stage-congestion: export CLOCK_TREE_BUILT := 1
+stage-congestion: export CONGESTION_CSV := $(LEVEL_DIR)/reports/congestion_map.csv
+stage-congestion: export CONGESTION_PNG := $(LEVEL_DIR)/reports/congestion_map.png
+stage-congestion: | $(LEVEL_DIR)/6_2_global_route.odb
+	mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
+	STAGE_INPUT=$(LEVEL_DIR)/6_2_global_route.odb QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -threads $(THREADS) -no_init -exit $(FLOW_DIR)/scripts/congestion.tcl 2>&1 | \
+	  tee $(LEVEL_DIR)/logs/6_2_congestion.log
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/congestion_map.py --csv $(CONGESTION_CSV) \
+	  --png $(CONGESTION_PNG) --title "$(LEVEL), outline $(OUTLINE), global route"
 
 # Floorplan and scan check
 .PHONY: stage-check

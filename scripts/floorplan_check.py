@@ -12,13 +12,18 @@ import odb
 ORIENT_PIN_SIDE = {"R0": "left", "MY": "right", "MX": "left", "R180": "right"}
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The level's settings and then its outline's, which may add keys but set none twice"""
     settings = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r"^(\w+)\s*=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"^(\w+)\s*=\s*(.*?)\s*$", line)
+                if match:
+                    if match.group(1) in settings:
+                        print(f"FLOORPLAN CHECK FAIL: {path} sets {match.group(1)} again", flush=True)
+                        sys.exit(1)
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -375,7 +380,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="database after the floorplan")
     parser.add_argument("--placed", required=True, help="database after placement")
-    parser.add_argument("--settings", required=True, help="the level's layout.cfg")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the level's layout.cfg and its outline's settings")
     parser.add_argument("--limits", required=True, help="the level's limits file")
     args = parser.parse_args()
 

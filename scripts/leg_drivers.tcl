@@ -2,7 +2,8 @@
 # Times the top's sign-off netlist and extraction at SS, func mode, with the constraints' BUFx2 at every input
 # and then with each other driving cell on pt_in_* alone, and reports the worst slew at the loads of those
 # ports. The constraints keep the BUFx2; this only tells the integrator what a stronger neighbour gives.
-# Usage: sta -no_init -exit scripts/leg_drivers.tcl (TOP_RUN, SLICE_VIEWS and LEG_DRIVERS may be set)
+# Usage: sta -no_init -exit scripts/leg_drivers.tcl (TOP_RUN, SLICE_VIEWS and LEG_DRIVERS may be set; LEG_NETLIST,
+# LEG_SPEF and LEG_VARS time another netlist and extraction, such as that of the legs' judgement, flow/dcn_top/legs.tcl)
 
 proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
@@ -10,16 +11,18 @@ proc setting {name default} {
 set top_run [setting TOP_RUN build/signoff/dcn_top]
 set slice_views [setting SLICE_VIEWS build/flow/dcn_slice/views]
 set drivers [setting LEG_DRIVERS {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}]
+set netlist [setting LEG_NETLIST $top_run/layout/final.v]
+set spef [setting LEG_SPEF $top_run/parasitics/SS.spef]
 set limit 320.0
 
-source build/flow/dcn_top/orfs/objects/asap7/dcn_top/base/vars.tcl
+source [setting LEG_VARS build/flow/dcn_top/orfs/objects/asap7/dcn_top/base/vars.tcl]
 foreach lib [concat $::env(WC_NLDM_LIB_FILES) [lsearch -all -inline -not $::env(ADDITIONAL_LIBS) */dcn_slice*] \
     $slice_views/dcn_slice_slow.lib] {
   read_liberty $lib
 }
-read_verilog $top_run/layout/final.v
+read_verilog $netlist
 link_design dcn_top
-read_spef $top_run/parasitics/SS.spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc flow/constraints/dcn_top.func.sdc
 read_sdc flow/constraints/dcn_top.ports.sdc

@@ -1,8 +1,10 @@
-include = ["signoff/dcn_top.limits.toml", "signoff/dcn_top.power.toml"]
+include = ["signoff/dcn_top.limits.toml", "signoff/dcn_top.power.$outline.toml"]
 design = "designs/dcn_top.json"
 
 [vars]
 stage = "6_final"
+# The outline, whose bump map gives the power sources: compact, or 1.0 for release 1.0's (make OUTLINE=1.0)
+outline = "compact"
 slice_views = "build/flow/dcn_slice/views"
 
 [files]

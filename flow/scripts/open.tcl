@@ -2,14 +2,21 @@
 
 source $::env(VARS_TCL)
 
-# Read the level's layout settings
-set settings_file [open $::env(LAYOUT_SETTINGS)]
-foreach line [split [read $settings_file] "\n"] {
-  if {[regexp {^(\w+)\s*=\s*(.*?)\s*$} $line -> key value]} {
-    set ::env($key) $value
+# Read the level's layout settings, then those of the outline, which may add to them but change none
+set settings_keys {}
+foreach settings_path $::env(LAYOUT_SETTINGS) {
+  set settings_file [open $settings_path]
+  foreach line [split [read $settings_file] "\n"] {
+    if {[regexp {^(\w+)\s*=\s*(.*?)\s*$} $line -> key value]} {
+      if {[dict exists $settings_keys $key]} {
+        error "$settings_path sets $key again, which [dict get $settings_keys $key] sets"
+      }
+      dict set settings_keys $key $settings_path
+      set ::env($key) $value
+    }
   }
+  close $settings_file
 }
-close $settings_file
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # Read Liberty by corner, or of the one corner that a view is written for
