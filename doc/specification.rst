@@ -530,6 +530,59 @@ estimate was a slice of 136 x 118 um, a spine 48 um wide, horizontal channels of
 The rounding leaves the spine wider than its logic needs, which gives the north-edge pins and the
 pass-through room. This outline becomes a goal of the sign-off when the RTL is frozen.
 
+That is release 1.0's outline, which ``make OUTLINE=1.0`` still builds. From release 1.1 the block uses the
+compact outline below (``OUTLINE=compact``, the default). The die is 325 x 275 um, 13% less area than 375 x 275
+um, and the slice's width is set by the pass-through legs rather than by a fixed utilization. A leg is
+unrepeated wire from the die's edge to its port buffer at the channel's mouth, about 7 um longer than a slice is
+wide, and its own resistance and capacitance make most of its slew. At 47% the slice stays 148.6 um wide and the
+legs 155 um long, which put 7 input legs at 0.340 ns against the 0.32 ns limit at SS in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - figure
+   * - die
+     - 2 x 129.6 + 48 (the smallest spine) + 2 x 1.08 (core margins) = 309.4, rounded up to 13 x 25; the
+       height stays 11 x 25
+     - 325 x 275 um
+   * - slice height
+     - as in release 1.0, fitted to the die's height
+     - 130.680 um (128.52 um of rows)
+   * - slice width
+     - 8,826.9 um2 of synthesized cells and macros at 54% is 16,346 um2 of core, over 128.52 um of rows, plus
+       the margins, rounded up to 0.432 um
+     - 129.600 um
+   * - spine
+     - 325 - 2 x 1.08 - 2 x 129.6
+     - 63.64 um
+   * - channels
+     - the gap between the two slice rows, as placed
+     - 11.26 um
+   * - pass-through leg
+     - from the die's edge to the port buffer at the mouth
+     - 136 to 137 um
+   * - spine utilization
+     - 1,465 um2 of the top's synthesized cells over 14,340 um2 of spine rows (release 1.0's final top had
+       2,541 um2 of cells, 17.7% of these rows)
+     - 10.2%
+   * - north-edge pins
+     - 696 pins on the 2,319 M5 and M7 tracks within the spine
+     - 30% of the tracks
+   * - channels' latitude
+     - each pass-through stage takes about 18 to 19 um of spine beside its slice (keep-out, mouth, gap and three
+       register columns), so both take about 37 um
+     - 26.7 um left for the reduction and the clock buffers
+
+At the 51% that a 145 um leg would allow, the slice is 136.9 um wide and the spine 48.9 um, which leaves 11.7 um
+at the channels' latitude. Routed and extracted alone on the clock-tree database, the worst input leg read
+313.8 ps there and 292.3 ps at 54%, and both slices and both tops routed globally without overflow. The
+record *Compact outline* gives the runs. 54% keeps 28 ps under the limit at the cost of a denser slice, and
+the die is the same, so the slice is 129.6 um wide. The slice's macros stand as in release 1.0: the banks in
+two columns at the west edge with the pin channel between them, the weight SRAM beside them and the logic
+between the macros and the east-edge pins. Its grid, pins and scan chains follow the new width.
+
 The kit's macros have all their pins on one vertical side, on M4, so they can be mirrored but not rotated.
 Inside a slice the four banks stand in two columns of two at the outer edge, pins facing a shared pin
 channel between the columns, and the weight SRAM stands beside them with its pins facing the logic. The

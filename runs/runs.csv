@@ -105,3 +105,11 @@ top-signoff-9,abf3f75,dcn_top,sign-off,10.4,0,4.1,,0,,10672,"release run: SIGNOF
 flat-timing-9,abf3f75,both,flat timing,10.4,0,4.1,,,,,"release run, on slice-signoff-7 and top-signoff-9: fails only on the 7 legs over the slew limit at SS; hold +4.1 FF, shift SS +20.0 FF +7.8"
 slice-release-2,1cb173f,dcn_slice,sign-off --release,23.9,0,2.3,,0,,37117,"release run's slice-final-7 from a working copy of 1cb173f (design and flow of abf3f75): SIGNOFF PASS 29 passed; lock and record pass"
 top-release-3,1cb173f,dcn_top,sign-off --release,10.4,0,4.1,,0,,10672,"release run's top-final-11 from a working copy of 1cb173f (design and flow of abf3f75): SIGNOFF FAIL 28 passed; failed drc (tool row) and electrical (7 legs), the two open items, which the release bars fail; lock and record pass"
+legs-1.0,20a37e0,dcn_top,legs,,,,,0,,,"legs stage on release 1.0's clock-tree database (top-final-11's 6_1_cts): 514 legs routed alone, 0 markers; worst input leg 345.6 ps at input207/A with BUFx2, 23 over 320 ps (sign-off read 340.0 ps and 7 on the routed top); BUFx3 299.4, BUFx4f 278.2"
+outline-51,20a37e0,dcn_slice,global route,0.45,0,10.1,0,,9251,38195,"compact outline judgement at CORE_UTILIZATION 51 (slice 136.944 x 130.680 um), 6 and 3 threads; no overflow; congestion map doc/images/congestion_dcn_slice_outline-51.png"
+outline-51,20a37e0,dcn_top,global route,1.0,0,-3.1,0,,,,"die 325 x 275, spine 48.92 um, 11.72 um left between the stages; slice views from outline-51's slice global route; no overflow; legs stage: worst input leg 313.8 ps at input97/A, none over 320 ps"
+outline-54,20a37e0,dcn_slice,global route,0.40,0,10.1,0,,9300,38870,"compact outline judgement at CORE_UTILIZATION 54 (slice 129.600 x 130.680 um); no overflow; congestion map doc/images/congestion_dcn_slice_outline-54.png"
+outline-54,20a37e0,dcn_top,global route,-0.2,-0.2,-2.2,0,,,,"die 325 x 275, spine 63.61 um, 26.73 um left between the stages; no overflow, spine 68% mean usage at the channels' latitude; legs stage: worst input leg 292.3 ps at input123/A, none over; clock pins at SS (placement estimate): slices 76 to 92 ps (BUFx2 ends their chains), registers up to 73 ps; chosen width"
+outline-54-tree,20a37e0,dcn_top,clock tree,8.7,0,-0.9,,,,,"outline-54 placement with leaves of at most 12 registers within 25 um and BUFx8 on macro clock pins: worst register clock pin 54.0 ps at SS on the placement estimate, slices' pins under 40 ps; 1,061 hold buffers (1,287 in outline-54)"
+outline-54-tree,20a37e0,dcn_slice,clock tree,10.9,0,7.2,,,,,"outline-54 slice with BUFx8 on the 5 SRAM clock pins: hold buffers 1,096 (2,114 in outline-54); bank 0 and 1 clock pins still 94 ps at SS on the estimate (their buffer stands outside the pin channel), registers up to 53 ps"
+flat-timing-10,20a37e0,both,flat timing,10.4,0,4.1,,,,,"flat timing with the clock slew report on release 1.0's layouts (slice-signoff-7, top-signoff-9): register clock pins 70.6 ps at SS and 54.0 ps at FF (u_bist_ctrl/u_march_acc1/fail), slice SRAM clock pins 172.9 ps at SS and 108.8 ps at FF (u_slice0/u_bank0/u_ram/clk); otherwise as flat-timing-9"

@@ -167,6 +167,21 @@ if {[info exists ::env(FLAT_MODE)]} {
   puts $slew_report
   set slew_pins [regexp -all -line -inline {^\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $slew_report]
   puts "FLAT SLEW $mode $corner [llength $slew_pins] [lindex [lindex $slew_pins 0] 0]"
+
+  # Report the worst slew at a register's clock pin, top and slices, and at a memory's
+  # Sign-off judges clock slew at TT; these give the slow and fast corners, and are not judged.
+  set clock_worst [dict create register 0.0 memory 0.0]
+  set clock_pin [dict create register - memory -]
+  foreach pin [all_registers -clock_pins] {
+    set kind [expr {[string match fake* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] ? "memory" : "register"}]
+    set slew [get_property $pin slew_max]
+    if {$slew > [dict get $clock_worst $kind]} {
+      dict set clock_worst $kind $slew
+      dict set clock_pin $kind [get_full_name $pin]
+    }
+  }
+  puts [format "FLAT CLOCK SLEW %s %s %.1f %s %.1f %s" $mode $corner [dict get $clock_worst register] \
+    [dict get $clock_pin register] [dict get $clock_worst memory] [dict get $clock_pin memory]]
   exit 0
 }
 
@@ -235,6 +250,11 @@ foreach session $sessions {
     lappend failures "$mode $corner gave no slew count"
     continue
   }
+  if {![regexp -line "^FLAT CLOCK SLEW $mode $corner (\\S+) (\\S+) (\\S+) (\\S+)$" $text -> clock_slew clock_pin \
+      memory_slew memory_pin]} {
+    lappend failures "$mode $corner gave no clock slew"
+    continue
+  }
   set passed [expr {$setup_wns >= 0 && $hold_wns >= 0}]
   if {!$passed} { lappend failures "$mode $corner slack" }
   # Slews on placement estimates are only noted, as the unannotated nets are.
@@ -246,6 +266,8 @@ foreach session $sessions {
   }
   lappend rows [format "%s %-6s %-3s  setup WNS %8.1f ps TNS %10.1f ps   hold WNS %8.1f ps TNS %10.1f ps   slew %d pins over" \
     [expr {$passed ? "PASS" : "FAIL"}] $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $slew_count]
+  lappend rows [format "     %-6s %-3s  clock slew %.1f ps at %s, at memories %.1f ps at %s (not judged)" $mode $corner \
+    $clock_slew $clock_pin $memory_slew $memory_pin]
 }
 if {$source eq "placed"} {
   puts "Placed databases with parasitics estimated from placement and ideal clocks: these figures are estimates"

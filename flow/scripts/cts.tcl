@@ -28,6 +28,30 @@ attach_memories $block $detached
 set_propagated_clock [all_clocks]
 balance_branches $block [lmap clock [all_clocks] {get_name $clock}] $::env(CTS_DELAY_BUFFER) [lindex $::env(CTS_BUFFERS) 0]
 
+# Drive the macros' clock pins from a stronger buffer than the delay chain's
+# A balancing chain ends on its delay buffer, and a BUFx2 left the slices' clock pins (11.5 fF) at 76 to 92 ps of
+# slew at SS in the compact outline's judgement (run outline-54).
+if {[info exists ::env(CTS_MACRO_PIN_BUFFER)]} {
+  set pin_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_PIN_BUFFER)]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net isSpecial]} continue
+      foreach driver [$net getITerms] {
+        set driver_inst [$driver getInst]
+        if {[$driver isOutputSignal] && [string match clkbalance_* [file tail [$driver_inst getName]]]
+            && [[$driver_inst getMaster] getName] eq $::env(CTS_DELAY_BUFFER)} {
+          $driver_inst swapMaster $pin_buffer
+          incr resized
+        }
+      }
+    }
+  }
+  puts "Clock branches: $resized macro clock pins driven by $::env(CTS_MACRO_PIN_BUFFER)"
+}
+
 # Order each scan chain by clock leaf
 reorder_chains_by_clock $block
 global_connect

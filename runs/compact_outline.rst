@@ -1,0 +1,104 @@
+Compact outline
+===============
+
+Release 1.0's top was 375 x 275 um because two slices at 47% (148.6 um each) and a 48 um spine came to
+345.2 um, rounded up to the next odd multiple of 25 um. Its pass-through legs were 155 um of unrepeated wire,
+and 7 input legs stayed over the 0.32 ns slew limit at SS (worst input123/A at 0.340 ns, run top-signoff-9).
+The compact outline puts the die at 325 x 275 um and lets the legs set the slice's width. The derivation is in
+the specification, section *Floorplan*. This record gives the runs that chose the width.
+
+Judging a leg before routing
+----------------------------
+
+The global-route estimate read release 1.0's worst leg at 280.0 ps (top-grt-7) against 340.0 ps extracted
+(top-signoff-9), so it cannot judge a width. The legs stage (``make -f flow/Makefile top-legs``,
+``flow/dcn_top/legs.tcl``) takes the clock-tree database, blocks every third M4 and M6 track along the channels
+as the channel stage does, sets every other net aside, routes the 514 legs in detail, extracts them with the
+flow's rules and runs ``scripts/leg_drivers.tcl``. On release 1.0's own clock-tree database (run legs-1.0) it
+reads the worst input leg 5.6 ps above sign-off, so it errs on the safe side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - worst input leg, BUFx2 driver
+     - legs over 0.32 ns
+   * - top-signoff-9
+     - release 1.0, routed and extracted by sign-off
+     - 340.0 ps (input123/A)
+     - 7
+   * - legs-1.0
+     - release 1.0's clock tree, legs alone
+     - 345.6 ps (input207/A)
+     - 23
+
+Two widths
+----------
+
+Both widths were built from the same synthesized slice (8,826.9 um2 of cells and macros) through the slice's
+global route, its views from that database, and the top through its clock tree, the legs stage and global
+route. These runs used 3 to 6 threads and slice views from global route, so they judge the outline and are
+not the release's databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - outline-51 (51%)
+     - outline-54 (54%)
+   * - slice
+     - 136.944 x 130.680 um
+     - 129.600 x 130.680 um
+   * - spine, left at the channels' latitude
+     - 48.92 um, 11.72 um
+     - 63.61 um, 26.73 um
+   * - input leg (port to port buffer)
+     - 143.8 to 144.3 um
+     - 136.2 to 137.1 um
+   * - worst input leg, BUFx2 (legs stage)
+     - 313.8 ps (input97/A)
+     - 292.3 ps (input123/A)
+   * - the same with BUFx3 / BUFx4f
+     - 268.4 / 248.0 ps
+     - 249.0 / 229.8 ps
+   * - slice global route: overflow, setup, hold at SS/FF
+     - 0, +0.45 ps, +10.1 ps
+     - 0, +0.40 ps, +10.1 ps
+   * - slice cell area at global route
+     - 9,251 um2 (53% of the core)
+     - 9,300 um2 (57%)
+   * - top global route: overflow, setup, hold
+     - 0, +1.0 ps, -3.1 ps
+     - 0, -0.2 ps (s_tile_tvalid), -2.2 ps
+   * - release 1.0 for comparison
+     - slice 148.608 um, spine 75.60 um, legs 155.3 to 156.2 um
+     -
+
+The top's hold at global route is repaired by the hold stage on the extracted layout, as in release 1.0, and
+its one setup miss is on a north-edge input that the later repairs close. The slice's congestion map at 54%
+(``doc/images/congestion_dcn_slice_outline-54.png``) has no hot spot in the logic. The top's map
+(``doc/images/congestion_dcn_top_outline-54.png``) counts the slices as blocked, and the spine reads 68% mean
+usage at the channels' latitude and 59% over its whole height, straps and macros included. The layout picture
+``doc/images/layout_dcn_top_outline-54_cts.png`` shows the top after its clock tree, with the slices' placement
+drawn inside them.
+
+At 51% the worst leg stands 6.2 ps under the limit on a measure that was 5.6 ps from sign-off in release 1.0,
+and routing beside the spine's nets can move it by as much. At 54% it stands 27.7 ps under, both levels still
+route globally without overflow, and the die is the same 325 x 275 um, since the width saved in the slices goes
+to the spine. The slice is therefore 129.6 um wide (``CORE_UTILIZATION = 54`` in
+``flow/dcn_slice/outline-compact.cfg``).
+
+Clock tree
+----------
+
+Release 1.0's top passed clock slew with 1.1 ps to spare (58.9 ps at TT), and flat timing reads that register
+at 70.6 ps at SS and 54.0 ps at FF (run flat-timing-10, on release 1.0's layouts). On outline-54's tree,
+estimated from placement at SS, 24 clock pins were over 55 ps: the four slices' clock pins at 76 to 92 ps,
+each driven by the BUFx2 that ends its balancing chain, and registers of leaves of up to 20 registers within
+40 um at up to 73 ps. In run outline-54-tree the compact top builds leaves of at most 12 registers within
+25 um, and a BUFx8 drives every macro clock pin that a balancing chain reaches. The worst register clock pin
+then read 54.0 ps and the slices' pins under 40 ps at SS on the same estimate, with 1,061 hold buffers at the
+tree against 1,287. The slice's SRAM clock pins are driven the same way in the compact outline, since a
+BUFx2 left them at 172.9 ps at SS in release 1.0 (flat-timing-10); sign-off's clock slew check leaves macro
+pins out.
