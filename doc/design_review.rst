@@ -6,7 +6,7 @@ working concrete cases through it. The table keeps each fault that was shown wit
 fix, and the test or run that covers it. Findings R1 to R12 come from the first review, and S1 to S6 from
 the second. S7 to S10 come from a review of the first full pass of both levels, and S11 from the slew
 analysis of the top's closure stage (*Closure of the top on its routed database*). S12 to S15 come from the
-runs from a clean checkout and their hand-off.
+runs from a clean checkout and their hand-off, and S16 to S21 from the derivation of the compact outline.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +221,44 @@ runs from a clean checkout and their hand-off.
        -include_internal_latency`` in the view's session, and stops on a minimum over its maximum.
      - test sessions on top-final-10 (run record *Clock latency in the top's timing views*) and the views of
        the next full run
+   * - S16
+     - The pass-through legs run unrepeated from the die's edge to their port buffers, about 7 um longer than a
+       slice is wide. At 155 um the leg's own resistance and capacitance put 7 input legs at up to 0.340 ns
+       against 0.32 ns at SS, behind the constraints' BUFx2, after three attempts on spacing and tracks.
+     - serious
+     - The compact outline sets the slice's width, and with it the legs' length, from the legs' slew.
+     - runs top-signoff-9 (155 um), outline-51 and outline-54 (legs stage), and the compact outline's sign-off
+   * - S17
+     - At 47% the slice is 148.6 um wide whatever the die: on a 325 um die that leaves a 25.6 um spine and
+       155 um legs, so a smaller die alone shortens nothing.
+     - serious
+     - The slice's utilization is a setting of the outline (``outline-*.cfg``) and is chosen for the legs.
+     - specification, *Floorplan*; run outline-54
+   * - S18
+     - A 48 um spine was sized for its cells, not for the pass-through stages: the spine's rows are only 10%
+       used by the top's synthesized cells, while the stages need about 37 um of its width at the channels'
+       latitude.
+     - minor
+     - The spine's utilization, north-edge tracks and room at the channels' latitude are derived from the
+       floorplan database (``scripts/outline_figures.py``) and given in the outline table.
+     - runs outline-51 and outline-54
+   * - S19
+     - The slice's width can't be set by utilization alone: at 51% (the legs' 145 um) the worst leg stood
+       6.2 ps under the limit on a measure 5.6 ps from sign-off.
+     - serious
+     - The slice takes 54%, where the worst leg reads 292.3 ps; the die stays 325 x 275 um.
+     - runs outline-51, outline-54 and legs-1.0
+   * - S20
+     - Both pass-through stages take 17.8 and 19.1 um of spine beside the slices; in a 48.9 um spine that left
+       11.7 um at the channels' latitude for the reduction and the clock buffers that meet there.
+     - minor
+     - At 54% the spine is 63.6 um and 26.7 um is left; the top routes globally without overflow and reads
+       68% mean usage there.
+     - runs outline-51 and outline-54 (congestion maps)
+   * - S21
+     - The global-route estimate read release 1.0's worst leg at 280.0 ps against 340.0 ps extracted, so
+       judging a width on it would take one that fails.
+     - serious
+     - The legs stage routes and extracts the legs alone on the clock-tree database as the channel stage
+       routes them; on release 1.0 it read 345.6 ps, 5.6 ps above sign-off.
+     - runs top-grt-7, top-signoff-9 and legs-1.0

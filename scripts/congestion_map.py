@@ -1,10 +1,5 @@
-"""Congestion map: the global router's usage by cell, drawn as a picture
+"""Congestion map"""
 
-Reads the routing congestion heat map that flow/scripts/congestion.tcl dumps (x0, y0, x1, y1 and usage in %, by
-global-route cell, supply straps and macro obstructions counted as usage), averages it over square tiles and draws
-the tiles in bands of 10%. Prints the share of the die in each band and the worst tiles, and the mean usage in each
---box given. Usage: python scripts/congestion_map.py --csv MAP.csv --png MAP.png [--tile UM] [--box NAME=X0,Y0,X1,Y1]
-"""
 
 import argparse
 import csv
@@ -14,7 +9,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description="Draw the global router's usage by tile, supply straps and macros counted, from the heat map that flow/scripts/congestion.tcl dumps.")
 parser.add_argument("--csv", required=True, help="heat map dumped by flow/scripts/congestion.tcl")
 parser.add_argument("--png", required=True, help="picture to write")
 parser.add_argument("--title", default="", help="first line of the picture's title")

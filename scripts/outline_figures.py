@@ -1,8 +1,5 @@
-"""Outline figures of the top: slices, spine, channels, the spine's utilization and its north-edge pin tracks
+"""Outline figures of the top"""
 
-Reads the top's floorplan database (after its rows are cut) and prints the figures that the specification's
-outline table gives. Usage: openroad -python -exit scripts/outline_figures.py --odb build/flow/dcn_top/2_floorplan.odb
-"""
 
 import argparse
 import fnmatch
@@ -20,7 +17,7 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Slices, spine, channels, the spine's utilization and its north-edge tracks, from the top's floorplan database.")
     parser.add_argument("--odb", required=True, help="the top's floorplan database")
     args = parser.parse_args()
     if not os.path.isfile(args.odb):

@@ -1,8 +1,8 @@
-# dcn_top: the pass-through legs alone, routed and extracted on the clock-tree database
-# Judges an outline's legs before the top is routed. The global-route estimate read the worst input leg 60 ps
-# under its extraction in release 1.0 (280.0 ps in run top-grt-7, 340.0 ps in top-signoff-9), so the legs are
-# routed as the channel stage routes them, on every third M4 and M6 track blocked, with every other net set aside,
-# and extracted with the flow's rules. Writes the netlist and parasitics that scripts/leg_drivers.tcl reads.
+# dcn_top pass-through legs alone
+
+# The global-route estimate read the worst input leg 60 ps under its extraction in release 1.0 (280.0 ps in run
+# top-grt-7, 340.0 ps in top-signoff-9), so an outline's legs are routed as the channel stage routes them and
+# extracted, on the clock-tree database with every other net set aside.
 
 source $::env(FLOW_DIR)/scripts/open.tcl
 
