@@ -499,7 +499,7 @@ Floorplan
 
 The slice's pins lie on its east edge in R0, so every copy faces the spine. Utilization is the synthesized
 netlist's instance area, standard cells and macros, over the core area, as the flow's
-``CORE_UTILIZATION`` defines it, and slices start at 47%. The die's width and height are odd multiples of
+``CORE_UTILIZATION`` defines it, and release 1.0's slices start at 47%. The die's width and height are odd multiples of
 25 um, so that both rails have a bump column and a bump row within 25 um of every edge. The first
 estimate was a slice of 136 x 118 um, a spine 48 um wide, horizontal channels of 12 um and a die of about
 325 x 275 um. The flow derives the outline from the synthesized areas as follows.
@@ -596,7 +596,7 @@ reduction at the channels' latitude, the accumulator SRAMs and the result drain.
 within the spine's width, because no signal can cross a slice horizontally above M6. The 256-bit
 pass-through runs in the two 12 um channels on M4 and M6. Its first stage sits at the spine's west
 side and its second at the east side, with the port buffers beside them. The channels carry a hard
-placement blockage, an M2 obstruction and no grid below M7. Each 155 um leg is driven without repeaters.
+placement blockage, an M2 obstruction and no grid below M7. Each leg, 136 um long in the compact outline and 155 um in release 1.0's, is driven without repeaters.
 Its pins lie on two tracks of every three, and the router may put no more legs on a layer than that, so a
 leg has at most one neighbour at minimum pitch. With two, coupling was 34 of a leg's 46 fF and put the input
 legs over the slew limit.

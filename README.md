@@ -98,6 +98,25 @@ KLayout, and Python 3 with NumPy.
 
 The test command is `make ci`.
 
+### Outlines
+
+`OUTLINE` selects the floorplan of both levels, and every target takes it:
+
+| outline | die | slice | built by |
+|---|---|---|---|
+| `compact` (the default, release 1.1 on) | 325 x 275 um | 129.6 x 130.7 um at 54% | `make signoff` |
+| `1.0` (release 1.0) | 375 x 275 um | 148.6 x 130.7 um at 47% | `make signoff OUTLINE=1.0` |
+
+An outline's settings are in `flow/dcn_slice/outline-OUTLINE.cfg` and `flow/dcn_top/outline-OUTLINE.cfg`, and the
+top's bump sources in `signoff/dcn_top.power.OUTLINE.toml`. With `OUTLINE=1.0` the floorplan and grid
+databases of both levels were written again from release 1.0's synthesis and their DEF equals the release run's
+byte for byte; the later stages read the same settings for that outline and differ from release 1.0's scripts
+only in steps that its settings leave out, and were not run again. Release 1.0's figures are those of its
+release record, and `make signoff OUTLINE=1.0` records its own in `runs/signoff.csv` of the working copy. Build the two outlines in separate checkouts, since
+both use `build/`. Before routing, `make -f flow/Makefile top-legs` routes and extracts the pass-through legs
+alone on the top's clock-tree database and `make -f flow/Makefile LEVEL-congestion` draws a level's congestion
+map at global route (`runs/compact_outline.rst`).
+
 ## Where things are
 
 | folder | content |
