@@ -102,3 +102,22 @@ then read 54.0 ps and the slices' pins under 40 ps at SS on the same estimate, w
 tree against 1,287. The slice's SRAM clock pins are driven the same way in the compact outline, since a
 BUFx2 left them at 172.9 ps at SS in release 1.0 (flat-timing-10); sign-off's clock slew check leaves macro
 pins out.
+
+Release runs
+------------
+
+The first ``make signoff`` of the compact outline ran in a fresh clone of ``fd01c9d`` on 12 threads. The slice
+routed with no marker (slice-final-8), and its sign-off (slice-signoff-8) passed 26 checks with setup +16.6 ps
+at SS, hold +5.2 ps at FF, 0.172% drop and 31.2 ps of clock slew, but failed electrical on one pin:
+
+.. code-block:: text
+
+   slew/func/SS  fail  1 pins over; worst u_bank1/_127_/A2 0.3232 ns (at most 0.32)
+
+The net runs about 200 um from one BUFx2 (``place21425``) to the same gate in all four bank wrappers, two at
+each end of the bank columns. Global route read it at 292 ps after its repairs, inside the 288 ps that a 10%
+margin leaves, and the extraction 11% higher. The compact slice repairs slew with a 15% margin in placement and
+global route (272 ps), so such a net is buffered or sized before routing; release 1.0's outline keeps its 10%.
+The run was stopped once the slice had failed, while the top stood after global route (top-final-12: no
+overflow, setup +2.7 ps, hold +7.1 ps), and ``make signoff`` was started again in a fresh clone of
+``6143235``.

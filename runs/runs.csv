@@ -113,3 +113,7 @@ outline-54,20a37e0,dcn_top,global route,-0.2,-0.2,-2.2,0,,,,"die 325 x 275, spin
 outline-54-tree,20a37e0,dcn_top,clock tree,8.7,0,-0.9,,,,,"outline-54 placement with leaves of at most 12 registers within 25 um and BUFx8 on macro clock pins: worst register clock pin 54.0 ps at SS on the placement estimate, slices' pins under 40 ps; 1,061 hold buffers (1,287 in outline-54)"
 outline-54-tree,20a37e0,dcn_slice,clock tree,10.9,0,7.2,,,,,"outline-54 slice with BUFx8 on the 5 SRAM clock pins: hold buffers 1,096 (2,114 in outline-54); bank 0 and 1 clock pins still 94 ps at SS on the estimate (their buffer stands outside the pin channel), registers up to 53 ps"
 flat-timing-10,20a37e0,both,flat timing,10.4,0,4.1,,,,,"flat timing with the clock slew report on release 1.0's layouts (slice-signoff-7, top-signoff-9): register clock pins 70.6 ps at SS and 54.0 ps at FF (u_bist_ctrl/u_march_acc1/fail), slice SRAM clock pins 172.9 ps at SS and 108.8 ps at FF (u_slice0/u_bank0/u_ram/clk); otherwise as flat-timing-9"
+slice-final-8,fd01c9d,dcn_slice,final,,,,0,0,,47898,"first make signoff of the compact outline in a fresh clone, 12 threads: slice at 54% routed with 0 markers; global route setup +0.02 ps, hold +9.8 ps; the run was stopped after the slice's sign-off, since the slice failed electrical"
+slice-signoff-8,fd01c9d,dcn_slice,sign-off,16.6,0,5.2,,0,5621,37117,"SIGNOFF FAIL 26 passed; failed electrical: u_bank1/_127_/A2 at 0.3232 ns at SS (a BUFx2 driving the bank control net to all four banks, 292 ps at global route); setup +16.6 SS, hold +12.6 SS +5.2 FF, IR 0.172% VDD 0.132% VSS, 41.70 mW, clock slew 31.2 ps, skew 49.1 ps; own checks pass"
+top-final-12,fd01c9d,dcn_top,global route,2.7,0,7.1,0,,,,"the same run's top on slice-final-8's views, stopped after global route: no overflow; clock tree setup +9.4, hold +7.1; 4 slice clock pins on BUFx8"
+legs-compact-1,fd01c9d,dcn_top,legs,,,,,0,,,"legs stage on top-final-12's clock-tree database (compact outline with slice-final-8's views): 0 markers; worst input leg 289.7 ps at input203/A with BUFx2, none over 320 ps; BUFx3 247.5, BUFx4f 228.6"
