@@ -6,22 +6,28 @@ and returns 32-bit sums. It is built in ASAP7 for 1.0 GHz at the slow corner as 
 with four hardened slices, `dcn_slice`, and 24 SRAM macros. Its main sign-off item is static IR drop under
 a power-virus load.
 
+**Release 1.1, on the compact outline, is not made yet.** The compact outline (325 x 275 um, slices at 54%,
+`runs/compact_outline.rst`) is the default. Its first full `make signoff` from a clean checkout (commit 6143235,
+12 threads) signed off neither level: the slice failed on 8 pins of one bank select net over the slew limit
+(0.344 ns at SS, run slice-signoff-9), and a stage that repairs the slice's slew on its extracted wires has been
+added since (`flow/scripts/eco_slew.tcl`) but has not run in a clean `make signoff`. TOP_STATUS
+
+**Release 1.0 is commit abf3f75** (`doc/release.rst`) and is built with `make signoff OUTLINE=1.0`. Its figures
+follow.
+
 ![dcn_top routed, with its four slices drawn in place](doc/images/dcn_top_final.png)
 
 *The routed top of release 1.0 (run top-final-11) with each slice's final placement (run slice-final-7) drawn
 in its orientation: SRAMs red, standard cells blue, channels and the slices' bank pin channels yellow. Drawn
 by `scripts/layout_picture.py`.*
 
-**Release 1.0 is commit abf3f75** (`doc/release.rst`). One `make signoff` ran uninterrupted from a clean
-checkout of that commit (2 h 51 min on 12 threads, `runs/clean_run.rst`, section Release run). The later
-commits add records, documents and one analysis script (`scripts/leg_drivers.tcl`). Of what the flow and
-sign-off read they change only the runs table, from which the hand-off's manifest takes its run names, and the
-reasons in `signoff/pending`.
+One `make signoff` ran uninterrupted from a clean checkout of abf3f75 (2 h 51 min on 12 threads,
+`runs/clean_run.rst`, section Release run).
 
-The slice is **signed off**: run slice-signoff-7 gives SIGNOFF PASS with all 27 checks that apply outside the
+In release 1.0 the slice is **signed off**: run slice-signoff-7 gives SIGNOFF PASS with all 27 checks that apply outside the
 working copy, and `signoff run --release` from the working copy gives SIGNOFF PASS with 29 checks
 (slice-release-2). The top is **not signed off**: run top-signoff-9 passes 26 checks, among them setup, hold, clocks, IR drop, routing, LVS,
-structure, crossings, the gate-level bench and equivalence, and leaves two items open in `signoff/pending`:
+structure, crossings, the gate-level bench and equivalence, and leaves two items open:
 7 pass-through input legs over the slew limit at SS (worst 0.340 ns against 0.32), which three attempts could
 not clear, and a DRC tool limit; `--release` gives SIGNOFF FAIL on those two items, with 28 checks passed
 (top-release-3). The project's own checks pass on the final databases, but flat timing, which fails on the
