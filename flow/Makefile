@@ -250,25 +250,21 @@ $(LEVEL_DIR)/6_7_closure.odb:
 
 # Repair slew on the compact slice's extracted wires
 # At 54% a bank select net of 63 loads read 0.344 ns extracted at SS, over the limit, though global route's repair
-# had it under its 15% margin (run slice-signoff-9). Two rounds, each on the extraction of the round before,
-# since the nets that a round makes are timed without wire: one round left 0.334 ns (run slice-slew-1).
-# Release 1.0's outline goes from route repair to final.
+# had it under its 15% margin (run slice-signoff-9). One round took it to 0.320 ns at SS and 0.334 ns at FF
+# (run slice-slew-1), and a second round on its extraction changed nothing (slice-slew-2), so the net stays
+# over the limit at FF. Release 1.0's outline goes from route repair to final.
 SLICE_SLEW_REPAIR := $(if $(filter compact,$(OUTLINE)),1,)
 ECO_SLEW_MARGIN ?= 10
-.PHONY: stage-slew stage-slew-round
+.PHONY: stage-slew
+stage-slew: export CLOCK_TREE_BUILT := 1
+stage-slew: export ECO_SLEW_MARGIN := $(ECO_SLEW_MARGIN)
+stage-slew: export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
+stage-slew: export ECO_SPEF := $(LEVEL_DIR)/6_4_eco.spef
 stage-slew: | $(LEVEL_DIR)/6_4_eco.odb
-	$(MAKE) -f $(FLOW_DIR)/Makefile stage-slew-round SLEW_INPUT=6_4_eco.odb SLEW_OUTPUT=6_5_slew_1.odb
-	$(MAKE) -f $(FLOW_DIR)/Makefile stage-slew-round SLEW_INPUT=6_5_slew_1.odb SLEW_OUTPUT=6_5_slew.odb
-
-stage-slew-round: export CLOCK_TREE_BUILT := 1
-stage-slew-round: export ECO_SLEW_MARGIN := $(ECO_SLEW_MARGIN)
-stage-slew-round: export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
-stage-slew-round: export ECO_SPEF := $(LEVEL_DIR)/$(basename $(SLEW_INPUT)).spef
-stage-slew-round: | $(LEVEL_DIR)/$(SLEW_INPUT)
 	mkdir -p $(LEVEL_DIR)/logs
-	STAGE_INPUT=$(LEVEL_DIR)/$(SLEW_INPUT) SPEF_OUTPUT=$(ECO_SPEF) $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | \
-	  tee $(LEVEL_DIR)/logs/$(basename $(SLEW_OUTPUT))_extract.log
-	$(call stage,$(FLOW_DIR)/scripts/eco_slew.tcl,$(SLEW_INPUT),$(SLEW_OUTPUT))
+	STAGE_INPUT=$(LEVEL_DIR)/6_4_eco.odb SPEF_OUTPUT=$(ECO_SPEF) $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | \
+	  tee $(LEVEL_DIR)/logs/6_5_slew_extract.log
+	$(call stage,$(FLOW_DIR)/scripts/eco_slew.tcl,6_4_eco.odb,6_5_slew.odb)
 
 $(LEVEL_DIR)/6_5_slew.odb:
 	$(MAKE) -f $(FLOW_DIR)/Makefile stage-slew

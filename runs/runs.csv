@@ -120,3 +120,4 @@ legs-compact-1,fd01c9d,dcn_top,legs,,,,,0,,,"legs stage on top-final-12's clock-
 slice-final-9,6143235,dcn_slice,final,,,,0,0,,47995,"second make signoff of the compact outline in a fresh clone, 12 threads, with a 15% slew margin: global route setup +0.77 ps, hold +9.8 ps; routed with 0 markers"
 slice-signoff-9,6143235,dcn_slice,sign-off,19.0,0,5.2,,0,5634,37117,"SIGNOFF FAIL 26 passed; failed electrical: 8 pins of one bank select net (u_bank0/net16998, a BUFx10 to 63 AO21 gates) at up to 0.3444 ns at SS, 0.3425 TT, 0.3534 FF; setup +19.0 SS, hold +24.4 SS +5.2 FF, IR 0.173% VDD 0.132% VSS, 41.78 mW, clock slew 32.2 ps; own checks pass (scan shift, level figures, IR hot spots)"
 slice-slew-1,40defe5,dcn_slice,slew repair,17.7,0,5.2,,0,,,"one round of flow/scripts/eco_slew.tcl on slice-final-9's route-repair database, 3 threads: 3 buffers in 2 nets and 1 hold buffer, 7 nets routed again with 0 markers; signoff --only electrical,slack: the select net's worst pin 0.3201 ns SS, 0.3213 TT, 0.3335 FF (4 pins over at FF); setup +17.7, hold +5.2"
+slice-slew-2,8bb8e7a,dcn_slice,slew repair,,,,,,,,"a second round of flow/scripts/eco_slew.tcl on slice-slew-1's database and extraction: repair_design found the select net over its target (0.3335 ns at FF) and changed nothing, so the flow keeps one round"
