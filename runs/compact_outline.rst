@@ -121,3 +121,66 @@ global route (272 ps), so such a net is buffered or sized before routing; releas
 The run was stopped once the slice had failed, while the top stood after global route (top-final-12: no
 overflow, setup +2.7 ps, hold +7.1 ps), and ``make signoff`` was started again in a fresh clone of
 ``6143235``.
+
+The second ``make signoff`` ran in a fresh clone of ``6143235`` on 12 threads, uninterrupted, from 03:18 to
+about 05:58 UTC. Neither level is signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-signoff-9
+     - top-signoff-10
+     - release 1.0 (slice-signoff-7, top-signoff-9)
+   * - verdict
+     - FAIL, 26 passed; failed electrical
+     - FAIL, 25 passed; failed slack, levels; open drc
+     - PASS 27; OPEN 26 (drc, electrical)
+   * - setup, SS
+     - +19.0 ps
+     - +12.7 ps
+     - +23.9 ps; +10.4 ps
+   * - hold, SS / FF
+     - +24.4 / +5.2 ps
+     - +11.3 / -2.4 ps
+     - +11.1 / +2.3 ps; +10.1 / +4.1 ps
+   * - slew
+     - 8 pins over, 0.3444 ns SS, 0.3534 ns FF
+     - none over; the legs and every other pin under 0.2857 ns at SS
+     - clean; 7 legs over, 0.340 ns
+   * - clock slew, TT
+     - 32.2 ps
+     - 53.2 ps
+     - 44.0 ps; 58.9 ps
+   * - IR drop, VDD / VSS
+     - 0.173% / 0.132%
+     - 0.955% / 0.953%
+     - 0.165% / 0.112%; 1.116% / 1.111%
+   * - power at the virus load
+     - 41.78 mW
+     - 194.95 mW
+     - 41.95 mW; 196.1 mW
+   * - DRC markers (tool row)
+     - 0
+     - 5,649 M4.W.3 on slice SRAM pins
+     - 0; 6,472
+
+The legs are closed: no pin of the top is over the slew limit at any corner, so ``dcn_top:electrical`` has
+left the pending list. The top's one new miss is hold at FF on one scan path from the accumulator to the
+reduction (-2.4 ps), which the closure stage's hold repair, with the slices' arcs derated early, read at
+-3.0 ps and left. The slice's miss is the bank select net ``u_bank0/net16998``: a BUFx10 at the slice's south
+edge drives 63 AO21 gates about 30 um away in bank 0's wrapper, at 0.344 ns at SS and 0.353 ns at FF. The 15%
+margin did not reach it, since global route read it under 272 ps. A slew repair stage on the extracted wires
+(``flow/scripts/eco_slew.tcl``, tested on slice-final-9's database in run slice-slew-1) took it to 0.320 ns at
+SS and 0.334 ns at FF, and a second round on its own extraction changed nothing (slice-slew-2). The flow now
+runs one round, which no clean run has included yet.
+
+Flat timing (flat-timing-11) reads the register clock pins at 61.0 ps at SS and 49.9 ps at FF, so the target
+of 5 ps under 60 ps holds at TT (53.2 ps) and FF but not at SS. The slice SRAMs' clock pins fell from 172.9 to
+99.3 ps at SS with the BUFx8 that now drives them.
+
+Own checks on the final databases pass: the scan shift through all 21 chains (734 and 735 flops a slice
+chain), the four-state reset check, the level figures (SLVT 13.7% at the top), the IR hot spots and the DRC
+markers on slice SRAM pins (5,649 of 5,649). The drop maps of each level's worse net are
+``doc/images/ir_dcn_slice_VDD_slice-signoff-9.png`` and ``doc/images/ir_dcn_top_VDD_top-signoff-10.png``, and
+the layout picture ``doc/images/dcn_top_compact_final.png``.

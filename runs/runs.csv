@@ -121,3 +121,6 @@ slice-final-9,6143235,dcn_slice,final,,,,0,0,,47995,"second make signoff of the 
 slice-signoff-9,6143235,dcn_slice,sign-off,19.0,0,5.2,,0,5634,37117,"SIGNOFF FAIL 26 passed; failed electrical: 8 pins of one bank select net (u_bank0/net16998, a BUFx10 to 63 AO21 gates) at up to 0.3444 ns at SS, 0.3425 TT, 0.3534 FF; setup +19.0 SS, hold +24.4 SS +5.2 FF, IR 0.173% VDD 0.132% VSS, 41.78 mW, clock slew 32.2 ps; own checks pass (scan shift, level figures, IR hot spots)"
 slice-slew-1,40defe5,dcn_slice,slew repair,17.7,0,5.2,,0,,,"one round of flow/scripts/eco_slew.tcl on slice-final-9's route-repair database, 3 threads: 3 buffers in 2 nets and 1 hold buffer, 7 nets routed again with 0 markers; signoff --only electrical,slack: the select net's worst pin 0.3201 ns SS, 0.3213 TT, 0.3335 FF (4 pins over at FF); setup +17.7, hold +5.2"
 slice-slew-2,8bb8e7a,dcn_slice,slew repair,,,,,,,,"a second round of flow/scripts/eco_slew.tcl on slice-slew-1's database and extraction: repair_design found the select net over its target (0.3335 ns at FF) and changed nothing, so the flow keeps one round"
+top-final-13,6143235,dcn_top,final,,,,0,0,,18565,"second make signoff of the compact outline (slice-final-9's views): die 325 x 275 um; channel stage 514 legs routed again, 0 markers; closure rounds added 15 and 14 cells, moved 1 clock sink, resized nothing; layout picture doc/images/dcn_top_compact_final.png"
+top-signoff-10,6143235,dcn_top,sign-off,12.7,0,-2.4,,0,2471,10672,"SIGNOFF FAIL 25 passed; failed slack (hold -2.4 ps at FF in func and shift, u_accumulator/entry_data[0][8] QN to u_reduce/m_line[1][61] SI, 1 endpoint) and levels (the slice failed); open drc (tool row, 5,649 M4.W.3); electrical passes: no pin over 0.32 ns, the legs included (worst pin 0.2857 ns at SS); setup +12.7 SS, hold +11.3 SS; clock slew 53.2 ps TT; IR 0.955% VDD 0.953% VSS; 194.95 mW; own checks pass: scan shift (21 chains), four-state reset, level figures (SLVT 13.7%), IR hot spots, DRC markers on SRAM pins; hand-off manifest PASS"
+flat-timing-11,6143235,both,flat timing,12.7,0,-2.4,,,,,"on slice-signoff-9 and top-signoff-10: fails on the slices' select nets (32 pins, 8 a slice, first u_slice0/u_bank0/_137_/A1) and the hold miss at FF of top-signoff-10; no leg over the limit; register clock pins 61.0 ps at SS and 49.9 ps at FF (u_passthrough/west_data[252]), slice SRAM clock pins 99.3 ps at SS (172.9 in release 1.0)"

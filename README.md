@@ -10,7 +10,15 @@ a power-virus load.
 `runs/compact_outline.rst`) is the default. Its first full `make signoff` from a clean checkout (commit 6143235,
 12 threads) signed off neither level: the slice failed on 8 pins of one bank select net over the slew limit
 (0.344 ns at SS, run slice-signoff-9), and a stage that repairs the slice's slew on its extracted wires has been
-added since (`flow/scripts/eco_slew.tcl`) but has not run in a clean `make signoff`. TOP_STATUS
+added since (`flow/scripts/eco_slew.tcl`) but has not run in a clean `make signoff`. The top's pass-through legs are closed there: no pin is over the
+slew limit (run top-signoff-10), and its sign-off fails only on hold at FF on one scan path (-2.4 ps) and on
+the slice's failure, with the DRC tool row open. Setup is +12.7 ps, the drop 0.955%, the clock slew 53.2 ps at
+TT and the power 194.95 mW (`runs/compact_outline.rst`, section Release runs).
+
+![dcn_top of the compact outline, routed, with its four slices drawn in place](doc/images/dcn_top_compact_final.png)
+
+*The routed top of the compact outline (run top-final-13, 325 x 275 um) with each slice's final placement (run
+slice-final-9) drawn in place. Drawn by `scripts/layout_picture.py`.*
 
 **Release 1.0 is commit abf3f75** (`doc/release.rst`) and is built with `make signoff OUTLINE=1.0`. Its figures
 follow.
