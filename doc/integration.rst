@@ -13,6 +13,13 @@ top-final-11 (*Release 1.0*): the slice passes sign-off (slice-signoff-7), and t
 ends on the open items of ``signoff/pending``. Figures that name run top-signoff-2 or top-final-3 come from an
 earlier build with the same floorplan outline, bumps and power grid.
 
+These notes describe release 1.0. The compact outline that ``make signoff`` now builds by default is 325 x 275 um,
+with 42 VDD and 42 VSS bumps on the same 50 um grids and the same pin order on shorter edges. It is not released
+yet (*Release 1.1 (not made)*). Its candidate run top-signoff-10 drew 194.95 mW at the virus load with 0.955% of
+drop, and its pass-through input legs stay under the slew limit behind the BUFx2 that the constraints give
+every input. Its hand-off can be written from that run's databases, but its views, latencies and bump currents
+are not given here until the outline is released.
+
 Hand-off views
 --------------
 

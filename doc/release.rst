@@ -1,3 +1,56 @@
+Release 1.1 (not made)
+======================
+
+Release 1.1 is to be the compact outline's: a die of 325 x 275 um in place of 375 x 275 um, with the slices at
+54% so that the pass-through legs are about 136 um long (*Compact outline*). Its first clean ``make signoff``
+(commit ``6143235``, 03:18 to 05:55 UTC on 2026-12-26, 12 threads) signed off neither level, so no release
+is made. The table compares that run with release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact outline, slice-signoff-9 and top-signoff-10
+     - release 1.0, slice-signoff-7 and top-signoff-9
+   * - die, slice
+     - 325 x 275 um (89,375 um2); 129.6 x 130.7 um (16,936 um2)
+     - 375 x 275 um (103,125 um2); 148.6 x 130.7 um (19,420 um2)
+   * - slice utilization (synthesized, final cells and macros)
+     - 54%, 61.3%
+     - 47%, 53.7%
+   * - pass-through leg, worst input leg slew at SS
+     - 136 um, every pin under 0.2857 ns
+     - 155 um, 0.340 ns (7 legs over)
+   * - setup at SS, slice / top
+     - +19.0 / +12.7 ps
+     - +23.9 / +10.4 ps
+   * - hold at FF, slice / top
+     - +5.2 / -2.4 ps (one scan path)
+     - +2.3 / +4.1 ps
+   * - slew
+     - slice: 8 pins of one bank select net, 0.344 ns at SS; top clean
+     - slice clean; top 7 legs over
+   * - clock slew at TT, slice / top
+     - 32.2 / 53.2 ps
+     - 44.0 / 58.9 ps
+   * - IR drop, slice / top (worse net)
+     - 0.173% / 0.955%
+     - 0.165% / 1.116%
+   * - power at the virus load, slice / top
+     - 41.78 / 194.95 mW
+     - 41.95 / 196.1 mW
+   * - cells placed, slice / top
+     - 47,995 / 18,565
+     - 48,614 / 19,645
+   * - DRC markers on slice SRAM pins at the top (tool row)
+     - 5,649
+     - 6,472
+
+Open before release 1.1: the slice's bank select net (``dcn_slice:electrical``, two attempts), the top's
+hold at FF on one scan path (``dcn_top:slack``, no attempt yet), the top's levels check, which follows the
+slice, and the DRC tool row. A slew repair stage for the slice has been added since the run and was tested on
+its database only (runs slice-slew-1 and slice-slew-2), where it left the net at 0.334 ns at FF.
+
 Release 1.0
 ===========
 

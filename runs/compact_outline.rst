@@ -123,7 +123,7 @@ overflow, setup +2.7 ps, hold +7.1 ps), and ``make signoff`` was started again i
 ``6143235``.
 
 The second ``make signoff`` ran in a fresh clone of ``6143235`` on 12 threads, uninterrupted, from 03:18 to
-about 05:58 UTC. Neither level is signed off:
+05:55 UTC (2 h 37 min). Neither level is signed off:
 
 .. list-table::
    :header-rows: 1
