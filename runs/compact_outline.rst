@@ -184,3 +184,7 @@ chain), the four-state reset check, the level figures (SLVT 13.7% at the top), t
 markers on slice SRAM pins (5,649 of 5,649). The drop maps of each level's worse net are
 ``doc/images/ir_dcn_slice_VDD_slice-signoff-9.png`` and ``doc/images/ir_dcn_top_VDD_top-signoff-10.png``, and
 the layout picture ``doc/images/dcn_top_compact_final.png``.
+
+The hand-off was written again from a working copy of ``10e9b47`` (the runs table with this run's rows) on the
+run's ``build/``: the manifest names slice-final-9, top-final-13 and top-signoff-10 for its 23 files and passes.
+It is a candidate's hand-off, not a release's.
