@@ -250,14 +250,17 @@ $(LEVEL_DIR)/6_7_closure.odb:
 
 # Repair slew on the compact slice's extracted wires
 # At 54% a bank select net of 63 loads read 0.344 ns extracted at SS, over the limit, though global route's repair
-# had it under its 15% margin (run slice-signoff-9). One round took it to 0.320 ns at SS and 0.334 ns at FF
-# (run slice-slew-1), and a second round on its extraction changed nothing (slice-slew-2), so the net stays
-# over the limit at FF. Release 1.0's outline goes from route repair to final.
+# had it under its 15% margin (run slice-signoff-9). Repair on the extraction took it only to 0.320 ns at SS and
+# 0.334 ns at FF (run slice-slew-1), and a second round changed nothing (slice-slew-2), so the stage first splits
+# the far loads of each net over the limit onto a SLEW_SPLIT_BUFFER (eco_slew.tcl). Release 1.0's outline goes from
+# route repair to final.
 SLICE_SLEW_REPAIR := $(if $(filter compact,$(OUTLINE)),1,)
 ECO_SLEW_MARGIN ?= 10
+SLEW_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_L
 .PHONY: stage-slew
 stage-slew: export CLOCK_TREE_BUILT := 1
 stage-slew: export ECO_SLEW_MARGIN := $(ECO_SLEW_MARGIN)
+stage-slew: export SLEW_SPLIT_BUFFER := $(SLEW_SPLIT_BUFFER)
 stage-slew: export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 stage-slew: export ECO_SPEF := $(LEVEL_DIR)/6_4_eco.spef
 stage-slew: | $(LEVEL_DIR)/6_4_eco.odb

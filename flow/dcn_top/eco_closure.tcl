@@ -50,9 +50,37 @@ set reach [expr {round($::env(CLOCK_SINK_REACH) * $dbu)}]
 proc leaf_arrival {driver} {
   return [get_property [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"] arrival_max_rise]
 }
+# With CLOCK_SINK_BALANCED_LEAVES, the buffers that clock balancing gave a leaf's registers count as leaves too, and
+# a leaf's root is the gate or port that its chain of buffers starts from: in run top-signoff-10 a balancing
+# buffer drove BIST registers beside it and two pass-through registers 62 um away, whose clock pins read 61.0 ps at
+# SS in flat timing (flat-timing-11). Release 1.0's outline keeps to the tree builder's leaves, as released.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "Clock sinks: no root found behind [$net getName]"
+}
 set leaves [dict create]
 foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} continue
+  if {$::env(CLOCK_SINK_BALANCED_LEAVES)} {
+    if {![regexp {^clknet_leaf_\d+_|(^|/)clkbalance_\d+_net} [$net getName]]} continue
+    set root [clock_root $net]
+  } elseif {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+    continue
+  }
   set driver NULL
   set registers_only 1
   foreach iterm [$net getITerms] {
@@ -80,21 +108,32 @@ dict for {root group} $leaves {
     lassign $leaf net driver
     set driver_centre [centre $driver]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]
+          || [[[$iterm getInst] getMaster] isBlock]} continue
       set sink [$iterm getInst]
       set sink_centre [centre $sink]
       if {[distance $sink_centre $driver_centre] <= $reach} continue
       incr far
       set best NULL
       set best_distance $reach
+      set best_skew 0
       set arrival [leaf_arrival $driver]
       foreach other $group {
         lassign $other other_net other_driver
         set d [distance $sink_centre [centre $other_driver]]
-        if {$other_net ne $net && $d <= $best_distance
-            && abs([leaf_arrival $other_driver] - $arrival) <= $::env(CLOCK_SINK_SKEW)} {
+        set skew [expr {abs([leaf_arrival $other_driver] - $arrival)}]
+        if {$other_net eq $net || $d > $reach || $skew > $::env(CLOCK_SINK_SKEW)} continue
+        # With balanced leaves the leaf nearest in arrival is taken, else the nearest in place
+        if {$::env(CLOCK_SINK_BALANCED_LEAVES)} {
+          set better [expr {$best eq "NULL" || $skew < $best_skew || ($skew == $best_skew && $d < $best_distance)}]
+        } else {
+          set better [expr {$d <= $best_distance}]
+        }
+        if {$better} {
           set best $other_net
+          set best_driver $other_driver
           set best_distance $d
+          set best_skew $skew
         }
       }
       if {$best eq "NULL"} {
@@ -102,9 +141,9 @@ dict for {root group} $leaves {
           [$sink getName] [$net getName] [expr {[distance $sink_centre $driver_centre] / double($dbu)}] $root]
         continue
       }
-      puts [format "Clock sinks: %s from %s (%.1f um) to %s (%.1f um)" [$sink getName] [$net getName] \
-        [expr {[distance $sink_centre $driver_centre] / double($dbu)}] [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+      puts [format "Clock sinks: %s from %s (%.1f um) to %s (%.1f um, %+.1f ps at SS)" [$sink getName] \
+        [$net getName] [expr {[distance $sink_centre $driver_centre] / double($dbu)}] [$best getName] \
+        [expr {$best_distance / double($dbu)}] [expr {[leaf_arrival $best_driver] - $arrival}]]
       $iterm disconnect
       $iterm connect $best
       touch $net
@@ -273,6 +312,58 @@ puts "Hold buffers: $dropped taken out of paths that missed setup"
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+
+# Hold that repair reads as met but did not change
+# When repair gives up a move on a net, it times that net on a wire load model from then on, since the session
+# has no placement estimate. In run top-signoff-10 the scan path from u_accumulator/entry_data[0][8] to
+# u_reduce/m_line[1][61] SI read -3.0 ps at FF on the extraction, and repair then read +13.4 ps on it, with the
+# flop's output load up from 7.5 to 13.0 fF, and added no cell to it; sign-off read -2.4 ps. The extraction is read
+# again here, and an endpoint still under the margin gets an ECO_HOLD_BUFFER right before its pin, up to
+# HOLD_BUFFERS_PER_ENDPOINT in series, while its setup slack stays over the setup margin. The new nets are timed
+# without wire, which makes hold no better than the routed result. Release 1.0's outline puts in none
+# (HOLD_BUFFERS_PER_ENDPOINT 0), so that it builds as released.
+if {$::env(HOLD_BUFFERS_PER_ENDPOINT) > 0} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  report_worst_slack -min
+  proc hold_endpoints {} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN)] {
+      set pin [$path_end pin]
+      if {![$pin is_top_level_port]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    return $pins
+  }
+  set leg_names [lmap net $legs {get_full_name $net}]
+  set hold_added 0
+  set legs_left {}
+  for {set pass 0} {$pass < $::env(HOLD_BUFFERS_PER_ENDPOINT)} {incr pass} {
+    set endpoints [hold_endpoints]
+    if {![llength $endpoints]} break
+    foreach pin_name $endpoints {
+      set pin [get_pins $pin_name]
+      set net [get_nets -of_objects $pin]
+      if {[get_full_name $net] in $leg_names} {
+        lappend legs_left $pin_name
+        continue
+      }
+      if {[get_property $pin slack_max] < $::env(SETUP_MARGIN) + $::env(HOLD_BUFFER_SETUP_COST)} {
+        puts "Hold buffers: $pin_name left, its setup slack [format %.1f [get_property $pin slack_max]] ps"
+        continue
+      }
+      puts "Hold buffers: $pin_name at [format %.1f [get_property $pin slack_min]] ps gets a buffer"
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name hold_eco
+      incr hold_added
+    }
+  }
+  puts "Hold buffers: $hold_added put in before endpoints that repair left; [llength [hold_endpoints]] endpoints under\
+    the margin, [llength [lsort -unique $legs_left]] of them on legs"
+  report_worst_slack -min
+}
 unset_dont_touch $legs
 detailed_placement
 check_placement -verbose
