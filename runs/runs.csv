@@ -25,7 +25,7 @@ slice-equiv-bisect,72e0103,dcn_slice,equivalence,,,,,,,,placed database equivale
 top-equiv-cts,72e0103,dcn_top,equivalence,,,,,,,,clock tree database differs on u_slice1/tile_data[29]; same cause
 slice-equiv-fixed,697d5c2,dcn_slice,equivalence,,,,,,,,global route database after the fixed reorder is equivalent
 slice-route-3,697d5c2,dcn_slice,detailed route,,,,,3,,,from the clock tree with the fixed reorder; the same 3 markers; 52 min beside the top's route
-slice-eco-4,803b8c6,dcn_slice,route repair,,,,,3,,,two starts, each stopped on DRT-1231 at an untouched pin; routed database kept
+slice-eco-4,803b8c6,dcn_slice,route repair,,,,,3,,,"two starts, each stopped on DRT-1231 at an untouched pin; routed database kept"
 slice-final-2,803b8c6,dcn_slice,final,+21.4,0,+3.7,,3,9275,38479,
 slice-signoff-2,803b8c6,dcn_slice,sign-off,+21.4,0,+3.7,,3,9222,38479,21 checks pass; routing 3 markers; VSS IR 2.50% on one rail; 8 pins 3 ps over the FF slew limit; 38.65 mW
 top-cts-2,697d5c2,dcn_top,clock tree,+1.8,0,+4.7,,,81132,,fixed reorder; slices balanced from the views of slice-final-1
@@ -124,3 +124,9 @@ slice-slew-2,8bb8e7a,dcn_slice,slew repair,,,,,,,,"a second round of flow/script
 top-final-13,6143235,dcn_top,final,,,,0,0,,18565,"second make signoff of the compact outline (slice-final-9's views): die 325 x 275 um; channel stage 514 legs routed again, 0 markers; closure rounds added 15 and 14 cells, moved 1 clock sink, resized nothing; layout picture doc/images/dcn_top_compact_final.png"
 top-signoff-10,6143235,dcn_top,sign-off,12.7,0,-2.4,,0,2471,10672,"SIGNOFF FAIL 25 passed; failed slack (hold -2.4 ps at FF in func and shift, u_accumulator/entry_data[0][8] QN to u_reduce/m_line[1][61] SI, 1 endpoint) and levels (the slice failed); open drc (tool row, 5,649 M4.W.3); electrical passes: no pin over 0.32 ns, the legs included (worst pin 0.2857 ns at SS); setup +12.7 SS, hold +11.3 SS; clock slew 53.2 ps TT; IR 0.955% VDD 0.953% VSS; 194.95 mW; own checks pass: scan shift (21 chains), four-state reset, level figures (SLVT 13.7%), IR hot spots, DRC markers on SRAM pins; hand-off manifest PASS"
 flat-timing-11,6143235,both,flat timing,12.7,0,-2.4,,,,,"on slice-signoff-9 and top-signoff-10: fails on the slices' select nets (32 pins, 8 a slice, first u_slice0/u_bank0/_137_/A1) and the hold miss at FF of top-signoff-10; no leg over the limit; register clock pins 61.0 ps at SS and 49.9 ps at FF (u_passthrough/west_data[252]), slice SRAM clock pins 99.3 ps at SS (172.9 in release 1.0)"
+top-closure-diag-1,b429f8e,dcn_top,closure (diagnosis),,,-3.0,,,,,"the closure's hold repair alone on top-final-13's first-round database and extraction (6_7_closure_1), 8 threads: m_line[1][61] SI at -3.0 ps at FF before repair and +13.4 ps after it with no cell added on its path, the flop's QN load up from 7.5 to 13.0 fF: repair had timed that net on a wire load model after a move it gave up; repair's own end figure +5.0 ps"
+top-closure-diag-2,b429f8e,dcn_top,closure (diagnosis),,,-3.0,,,,,"as top-closure-diag-1, then the extraction read again: the path back at -3.0 ps; a second repair added nothing and read +13.4 ps again"
+top-closure-diag-3,372b634,dcn_top,closure (diagnosis),,,8.9,,,,,"the closure's new hold step on the same database: extraction read again after repair, one BUFx2_ASAP7_75t_R before m_line[1][61] SI, worst hold +5.0 ps with the new nets unrouted, the path +8.9 ps at FF; setup unchanged +17.0 ps"
+top-sinks-1,372b634,dcn_top,closure (diagnosis),,,,,,,,"far clock sinks with balancing buffers as leaves, on top-final-13's channel database: 6 registers moved, 2 of them west_data[252] and [255] 62 um from their buffer; taking the nearest leaf in place gave up to +18.7 ps of arrival"
+top-sinks-2,372b634,dcn_top,closure (diagnosis),,,,,,,,"as top-sinks-1 with the leaf nearest in arrival: 6 of 6 far sinks moved, arrival changes +4.6 ps at most, the two pass-through registers 32.6 and 32.9 um from their new leaf"
+slice-slew-3,372b634,dcn_slice,slew repair,17.6,0,5.2,,0,,,"flow/scripts/eco_slew.tcl with the far-load split on slice-final-9's route-repair database, 8 threads: u_bank0/net16998 split, 8 of 63 loads onto a BUFx4f at (56.04, 36.35) um, 4 cells added, 7 nets routed again, 0 markers; signoff --only electrical,slack: electrical passes but for the pending row to remove, worst pin 0.2857 ns SS (u_bank0/_253_/A2), 0.2701 TT, 0.2790 FF; setup +17.6, hold +5.2"

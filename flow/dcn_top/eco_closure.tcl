@@ -107,6 +107,9 @@ dict for {root group} $leaves {
   foreach leaf $group {
     lassign $leaf net driver
     set driver_centre [centre $driver]
+    set registers [llength [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]] ? [continue] : 1}
+    }]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]
           || [[[$iterm getInst] getMaster] isBlock]} continue
@@ -114,6 +117,13 @@ dict for {root group} $leaves {
       set sink_centre [centre $sink]
       if {[distance $sink_centre $driver_centre] <= $reach} continue
       incr far
+      # A leaf keeps its last register, so that no buffer is left without a load (run top-closure-test-1 left
+      # clkbalance_53_net9277 with its buffer alone and no wire)
+      if {$registers <= 1} {
+        puts [format "Clock sinks: %s stays on %s, %.1f um from its buffer, as the leaf's last register" \
+          [$sink getName] [$net getName] [expr {[distance $sink_centre $driver_centre] / double($dbu)}]]
+        continue
+      }
       set best NULL
       set best_distance $reach
       set best_skew 0
@@ -146,6 +156,7 @@ dict for {root group} $leaves {
         [expr {$best_distance / double($dbu)}] [expr {[leaf_arrival $best_driver] - $arrival}]]
       $iterm disconnect
       $iterm connect $best
+      incr registers -1
       touch $net
       touch $best
       incr moved
