@@ -6,7 +6,8 @@ working concrete cases through it. The table keeps each fault that was shown wit
 fix, and the test or run that covers it. Findings R1 to R12 come from the first review, and S1 to S6 from
 the second. S7 to S10 come from a review of the first full pass of both levels, and S11 from the slew
 analysis of the top's closure stage (*Closure of the top on its routed database*). S12 to S15 come from the
-runs from a clean checkout and their hand-off, and S16 to S21 from the derivation of the compact outline.
+runs from a clean checkout and their hand-off, S16 to S21 from the derivation of the compact outline, and S22
+and S23 from its first clean runs (*Compact outline: closure decisions*).
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +263,23 @@ runs from a clean checkout and their hand-off, and S16 to S21 from the derivatio
      - The legs stage routes and extracts the legs alone on the clock-tree database as the channel stage
        routes them; on release 1.0 it read 345.6 ps, 5.6 ps above sign-off.
      - runs top-grt-7, top-signoff-9 and legs-1.0
+   * - S22
+     - Repair on an extracted database has no placement estimate, so it times every net that it changes, or
+       tries to change, on a wire load model. On the slice it took a bank select net only to 0.320 ns at SS
+       and 0.334 ns at FF and then read it as met; on the top it read a scan path at +13.4 ps without adding a
+       cell to it, where sign-off read -2.4 ps at FF.
+     - serious
+     - The slice's slew stage splits the far loads of each net that the extraction puts over the limit onto a
+       buffer of their own before repair runs. The top's closure reads the extraction again after its hold
+       repair and puts a hold buffer before each endpoint still under the margin, its new nets timed without
+       wire.
+     - runs slice-signoff-9, slice-slew-1 to slice-slew-3, top-signoff-10, top-closure-diag-1 to
+       top-closure-diag-3, and the release run's sign-off
+   * - S23
+     - Clock balancing gives the registers of a leaf a buffer of their own, and the closure moved far
+       registers only between the tree builder's leaves: two pass-through registers stood 62 um from their
+       balancing buffer, at 61.0 ps of clock slew at SS against a target of 55 ps.
+     - minor
+     - Balancing buffers count as leaves, a leaf's root is the gate or port that its buffers start from, the
+       leaf nearest in arrival within reach is taken, and a leaf keeps its last register.
+     - runs flat-timing-11, top-sinks-1 to top-sinks-3, top-closure-test-1, and the release run's flat timing

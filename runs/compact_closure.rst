@@ -105,5 +105,16 @@ nearest in arrival moves six registers by 4.6 ps at most (top-sinks-2):
    Clock sinks: u_reduce/m_line\[1\]\[61\]$_DFF_P_ from clkbalance_47_net9271 (49.6 um) to clkbalance_168_net9392 (16.2 um, -0.2 ps at SS)
    Clock sinks: 6 of 6 far sinks moved to a near leaf
 
+Run top-closure-test-1 ran the whole closure stage on that database and stopped after routing, since
+``clkbalance_53_net9277`` had lost its one register to another leaf and its buffer was left with no load and
+no wire. A leaf now keeps its last register (top-sinks-3): ``u_bist_ctrl/slice_fail_seen[18]`` stays on its
+own buffer, 40.1 um from it, just over the 40 um reach, and the other five move as above.
+
 The four slices' clock pins, 77 to 94 um from the buffers that end their balancing chains, are not registers
 and stay; sign-off's clock slew check leaves macro pins out, and flat timing reports them apart.
+
+The whole closure stage of ``b6d402d`` and the final stage then ran on top-final-13's channel database (run
+top-closure-test-2, 3 threads). Round 1 moved five registers and put hold buffers before two BIST endpoints
+that repair had left at +1.0 and +2.2 ps; round 2 put one before ``u_reduce/m_line[1][61]`` SI, which stood at
++1.2 ps after its register had moved. Both rounds routed with no marker, and sign-off's slack and electrical
+checks pass on the result: setup +12.8 ps at SS, hold +5.2 ps at FF, no pin over the slew limit.

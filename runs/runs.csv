@@ -130,3 +130,6 @@ top-closure-diag-3,372b634,dcn_top,closure (diagnosis),,,8.9,,,,,"the closure's 
 top-sinks-1,372b634,dcn_top,closure (diagnosis),,,,,,,,"far clock sinks with balancing buffers as leaves, on top-final-13's channel database: 6 registers moved, 2 of them west_data[252] and [255] 62 um from their buffer; taking the nearest leaf in place gave up to +18.7 ps of arrival"
 top-sinks-2,372b634,dcn_top,closure (diagnosis),,,,,,,,"as top-sinks-1 with the leaf nearest in arrival: 6 of 6 far sinks moved, arrival changes +4.6 ps at most, the two pass-through registers 32.6 and 32.9 um from their new leaf"
 slice-slew-3,372b634,dcn_slice,slew repair,17.6,0,5.2,,0,,,"flow/scripts/eco_slew.tcl with the far-load split on slice-final-9's route-repair database, 8 threads: u_bank0/net16998 split, 8 of 63 loads onto a BUFx4f at (56.04, 36.35) um, 4 cells added, 7 nets routed again, 0 markers; signoff --only electrical,slack: electrical passes but for the pending row to remove, worst pin 0.2857 ns SS (u_bank0/_253_/A2), 0.2701 TT, 0.2790 FF; setup +17.6, hold +5.2"
+top-closure-test-1,372b634,dcn_top,closure,,,,,0,,,"the closure stage of 372b634 on top-final-13's channel database, 3 threads: round 1 moved 6 far clock sinks, took 1 hold buffer out of a setup path, put 2 hold buffers before BIST endpoints that repair left (+1.0 and +2.2 ps), 17 cells added, 0 router markers; stopped on clkbalance_53_net9277 without wires, a balancing buffer whose one register had moved away"
+top-sinks-3,b6d402d,dcn_top,closure (diagnosis),,,,,,,,"as top-sinks-2 with a leaf keeping its last register: 5 of 6 far sinks moved; u_bist_ctrl/slice_fail_seen[18] stays on clkbalance_53_net9277, 40.1 um from its buffer"
+top-closure-test-2,b6d402d,dcn_top,closure and final,12.8,0,5.2,,0,,,"the closure stage of b6d402d and final on top-final-13's channel database, 3 threads: round 1 moved 5 far clock sinks and put 2 hold buffers before BIST endpoints, round 2 put 1 before u_reduce/m_line[1][61] SI (+1.2 ps after its sink moved), 17 and 16 cells added, 0 router markers; signoff --only slack,electrical: both pass, setup +12.8 ps, hold +5.2 ps; the GDS stage was not run (no slice GDS in the test folder)"
