@@ -133,3 +133,9 @@ slice-slew-3,372b634,dcn_slice,slew repair,17.6,0,5.2,,0,,,"flow/scripts/eco_sle
 top-closure-test-1,372b634,dcn_top,closure,,,,,0,,,"the closure stage of 372b634 on top-final-13's channel database, 3 threads: round 1 moved 6 far clock sinks, took 1 hold buffer out of a setup path, put 2 hold buffers before BIST endpoints that repair left (+1.0 and +2.2 ps), 17 cells added, 0 router markers; stopped on clkbalance_53_net9277 without wires, a balancing buffer whose one register had moved away"
 top-sinks-3,b6d402d,dcn_top,closure (diagnosis),,,,,,,,"as top-sinks-2 with a leaf keeping its last register: 5 of 6 far sinks moved; u_bist_ctrl/slice_fail_seen[18] stays on clkbalance_53_net9277, 40.1 um from its buffer"
 top-closure-test-2,b6d402d,dcn_top,closure and final,12.8,0,5.2,,0,,,"the closure stage of b6d402d and final on top-final-13's channel database, 3 threads: round 1 moved 5 far clock sinks and put 2 hold buffers before BIST endpoints, round 2 put 1 before u_reduce/m_line[1][61] SI (+1.2 ps after its sink moved), 17 and 16 cells added, 0 router markers; signoff --only slack,electrical: both pass, setup +12.8 ps, hold +5.2 ps; the GDS stage was not run (no slice GDS in the test folder)"
+slice-final-10,b6d402d,dcn_slice,final,,,,0,0,,47999,"release 1.1's make signoff in a fresh clone of b6d402d, 12 threads, 07:32 to 10:55 UTC: the slew stage split u_bank0/net16998 (8 of 63 loads onto a BUFx4f), 4 cells added, 0 markers; routed with 0 markers"
+slice-signoff-10,b6d402d,dcn_slice,sign-off,17.6,0,5.2,,0,5634,37117,"SIGNOFF PASS 27 passed; setup +17.6 SS, hold +22.9 SS +5.2 FF, worst slew 0.2857 ns SS (u_bank0/_253_/A2), clock slew 32.2 ps TT, IR 0.174% VDD 0.133% VSS, 41.78 mW, utilization 61.3%; own checks pass (level figures SLVT 26.1%, IR hot spots)"
+top-final-14,b6d402d,dcn_top,final,,,,0,0,,18757,"the same run's top on slice-final-10's views: hold stage 8 cells; closure round 1 moved 4 far clock sinks and put 2 hold buffers before endpoints that repair left, round 2 added 1 cell and found no far sink; 0 router markers; layout picture doc/images/dcn_top_compact_final.png"
+top-signoff-11,b6d402d,dcn_top,sign-off,15.0,0,4.9,,5727,2485,10672,"SIGNOFF OPEN 27 passed; open drc (tool row, 5,727 M4.W.3, all on slice SRAM pins); setup +15.0 SS, hold +9.7 SS +4.9 FF; no pin over 0.32 ns, worst input121/A 0.2814 ns SS, 0.236 TT, pt_out_data[195] 0.2224 FF; clock slew 36.4 ps TT; IR 0.955% VDD 0.953% VSS; 194.87 mW; own checks pass: scan shift (21 chains), four-state reset, level figures (SLVT 13.5%, channels 11.26 um, no cell inside), IR hot spots, DRC markers on SRAM pins (5,727 of 5,727)"
+flat-timing-12,b6d402d,both,flat timing,15.0,0,4.9,,,,,"on slice-signoff-10 and top-signoff-11: FLAT TIMING PASS; func SS setup +15.0 hold +9.7, FF hold +4.9, shift FF hold +5.6, no pin over the slew limit; register clock pins 46.9 ps at SS and 31.6 ps at FF (u_load_dist/wgt_data[92]), slice SRAM clock pins 99.3 ps at SS and 86.5 ps at FF (not judged)"
+slice-release-3,c4cb807,dcn_slice,sign-off,17.6,0,5.2,,0,5634,37117,"signoff run --release from the working copy on release 1.1's build (slice-final-10): SIGNOFF PASS 29 passed (lock and record pass)"
