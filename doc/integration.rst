@@ -1,24 +1,17 @@
 Integration notes
 =================
 
-``dcn_top`` is a hard macro of 375 x 275 um that holds four copies of the hardened slice ``dcn_slice``. You
+``dcn_top`` is a hard macro of 325 x 275 um that holds four copies of the hardened slice ``dcn_slice``. You
 place it in the NPU as one block, clock it from the chip's ``core_clk`` tree, feed it from the chip's VDD
 and VSS bumps on its M9 straps, and run the pass-through bus from the vector unit on the west to the DMA on
 the east through it. This document gives what you need for that, and states where a figure rests on an
 estimate or on a run that does not yet pass sign-off.
 
-Every figure names the run that made it (the run records and the table of runs in ``runs/``). The hand-off
-of release 1.0 comes from the databases of its ``make signoff`` from a clean checkout, slice-final-7 and
-top-final-11 (*Release 1.0*): the slice passes sign-off (slice-signoff-7), and the top's run top-signoff-9
-ends on the open items of ``signoff/pending``. Figures that name run top-signoff-2 or top-final-3 come from an
-earlier build with the same floorplan outline, bumps and power grid.
-
-These notes describe release 1.0. The compact outline that ``make signoff`` now builds by default is 325 x 275 um,
-with 42 VDD and 42 VSS bumps on the same 50 um grids and the same pin order on shorter edges. It is not released
-yet (*Release 1.1 (not made)*). Its candidate run top-signoff-10 drew 194.95 mW at the virus load with 0.955% of
-drop, and its pass-through input legs stay under the slew limit behind the BUFx2 that the constraints give
-every input. Its hand-off can be written from that run's databases, but its views, latencies and bump currents
-are not given here until the outline is released.
+Every figure names the run that made it (the run records and the table of runs in ``runs/``). These notes
+describe release 1.1, the compact outline. Its hand-off comes from the databases of its ``make signoff`` from a
+clean checkout, slice-final-10 and top-final-14 (*Release 1.1*): the slice passes sign-off (slice-signoff-10),
+and the top's run top-signoff-11 ends on the one open item of ``signoff/pending``, a DRC row that the sign-off
+tool can't judge at the top. Release 1.0's block, 375 x 275 um, differs in the figures listed at the end.
 
 Hand-off views
 --------------
@@ -64,7 +57,7 @@ files (``flow/constraints/``).
 Outline, pins and layers
 ------------------------
 
-The die is 375 x 275 um, with the origin at its lower left corner. Its abstract blocks every layer from M1 to
+The die is 325 x 275 um, with the origin at its lower left corner. Its abstract blocks every layer from M1 to
 M9 over the whole die, so you route nothing across the block. The block uses M1 to M7 for signals and M8 and
 M9 for its supply mesh. The slices use M1 to M6 inside.
 
@@ -78,32 +71,32 @@ M9 for its supply mesh. The slices use M1 to M6 inside.
    * - ``s_tile_*``, ``s_wgt_*``, ``s_off_*``, ``s_axil_*``, ``irq``, ``core_clk``, ``axil_clk``,
        ``core_rst_n``, ``axil_rst_n``
      - north
-     - M5, M7 (part of ``s_wgt_*``)
-     - x = 177 to 226
+     - M5, M7
+     - x = 153.2 to 194.3
    * - ``m_res_*``, ``scan_*``
      - south
-     - M5
-     - x = 150 to 226
+     - M7 (``m_res_*``), M5 and M7 (``scan_*``)
+     - x = 130.7 to 194.3
    * - ``pt_in_data``, ``pt_in_valid``
      - west
      - M4, M6
-     - y = 132 to 143
+     - y = 131.9 to 142.9
    * - ``pt_out_data``, ``pt_out_valid``
      - east
      - M4, M6
-     - y = 132 to 143
+     - y = 131.9 to 142.9
    * - VDD
-     - M9 straps, 1.6 um wide, full height
+     - M9 straps, full height, in buses of up to four 4.17 um apart, one bus centred on each VDD bump column
      - M9
-     - x = 1.08, then 49.2 to 349.2 every 50
+     - 39 straps from x = 2.08 to 310.42
    * - VSS
-     - M9 straps, 1.6 um wide, full height
+     - M9 straps, full height, in buses of up to four 4.17 um apart, one bus centred on each VSS bump column
      - M9
-     - x = 24.2 to 324.2 every 50, then 373.1
+     - 39 straps from x = 14.58 to 322.92
 
 The north and south pins lie within the spine, between the slices. ``core_clk`` and ``axil_clk`` are
-placed by the floorplan near the middle of the spine's north edge on M5 (x = 187.356 and 187.548 um in run
-top-final-11), each with a free track on either side, because the clock tree gives each root net a double
+placed by the floorplan near the middle of the spine's north edge on M5 (x = 162.348 and 162.540 um in run
+top-final-14), each with a free track on either side, because the clock tree gives each root net a double
 spacing rule up to the die's edge. The pass-through pins lie at the
 latitude of the channel between the two slice rows, on M4 and M6, on two tracks of every three.
 
@@ -111,7 +104,7 @@ Power and bumps
 ---------------
 
 Place the VDD and VSS bumps of ``bump_map.csv``: VDD on a 50 um grid from the die's origin, VSS on the same
-grid offset by 25 um in x and y, 48 of each, each a 16 um pad over an M9 strap. The block was analysed with
+grid offset by 25 um in x and y, 42 of each, each a 16 um pad over an M9 strap. The block was analysed with
 every bump as an ideal source at the supply on the M9 strap under its pad.
 
 .. list-table::
@@ -121,23 +114,23 @@ every bump as an ideal source at the supply on the M9 strap under its pad.
      - power at the virus load (TT, 0.7 V)
      - run
    * - ``dcn_slice``, each copy
-     - 41.95 mW, of which the SRAMs 15.96 mW
-     - slice-signoff-7
+     - 41.78 mW, of which the SRAMs 15.93 mW
+     - slice-signoff-10
    * - ``dcn_top`` with its four slices
-     - 196.1 mW, 280.2 mA a rail (28.4 mW outside the slices)
-     - top-signoff-9
+     - 194.87 mW, 278.4 mA a rail (27.8 mW outside the slices)
+     - top-signoff-11
 
-``bump_currents.csv`` gives each bump's share of those 280.2 mA. In run top-signoff-9 the most loaded
-bumps sit over the slices' supply pins and carry 25.2 mA (VDD at (300, 200)) and 24.5 mA (VSS at (75, 75)),
-and the least loaded are corner bumps whose pads lie mostly off the die, down to 0.12 mA (*IR drop
-analysis*, Drop maps).
+``bump_currents.csv`` gives each bump's share of those 278.4 mA. In run top-signoff-11 the most loaded
+bumps sit beside the slices' supply pins and carry 22.1 mA (VDD at (250, 100)) and 21.6 mA (VSS at (75, 75)),
+and the least loaded are corner bumps whose pads lie mostly off the die, down to 0.18 mA (VSS at (325, 275))
+(*IR drop analysis*, Compact outline).
 
 The specification allows a static drop of 3% per rail at 1.25 times the virus power, and shares it between
 the levels as 0.5% for a slice and 1.9% for the top at the virus power, since their drops add:
 (0.5 + 1.9) x 1.25 = 3.0%. The block uses the whole 3%, so none of it is left for the chip's grid, bumps and
-package above the M9 straps. Budget their drop on top of the block's, at 280.2 mA a rail and 1.25 times that
-under the virus load. Run slice-signoff-7 read 0.165% on VDD and 0.112% on VSS against the slice's 0.5%,
-and run top-signoff-9 read 1.116% on VDD and 1.111% on VSS against the top's 1.9%, so both levels meet their
+package above the M9 straps. Budget their drop on top of the block's, at 278.4 mA a rail and 1.25 times that
+under the virus load. Run slice-signoff-10 read 0.174% on VDD and 0.133% on VSS against the slice's 0.5%,
+and run top-signoff-11 read 0.955% on VDD and 0.953% on VSS against the top's 1.9%, so both levels meet their
 shares (*IR drop analysis* gives the hot spots).
 
 Clocks
@@ -149,8 +142,8 @@ two clock pins comes straight off those paths. In shift mode both clocks run at 
 
 Balance the chip's tree so that the edge at ``core_clk`` arrives ahead of your registers by the block's
 clock latency. Every port budget below counts from the mean clock arrival at the block's registers, which
-sign-off measures. Run top-signoff-9 gives a clock latency of 644.8 ps at SS (the later of the two clocks'
-mean arrivals) and a skew of 58.7 ps. The slice's own run slice-signoff-7 gives 305.6 ps and 40.8 ps at SS,
+sign-off measures. Run top-signoff-11 gives a clock latency of 611.9 ps at SS (the later of the two clocks'
+mean arrivals) and a skew of 76.5 ps. The slice's own run slice-signoff-10 gives 291.4 ps and 54.8 ps at SS,
 and the top's tree is balanced to the slice's Liberty latency.
 
 .. list-table::
@@ -161,31 +154,32 @@ and the top's tree is balanced to the slice's Liberty latency.
      - mean arrival at the registers (ps)
      - delay of the constraints' BUFx2 driver at the pin (ps)
    * - ``core_clk``, SS
-     - 480.2, 562.0
-     - 594.0
-     - 61.0
+     - 380.6, 505.6
+     - 527.1
+     - 44.5
    * - ``core_clk``, TT
-     - 361.2, 426.0
-     - 439.1
-     - 38.7
+     - 297.9, 391.0
+     - 391.1
+     - 26.8
    * - ``core_clk``, FF
-     - 289.0, 353.4
-     - 353.3
-     - 26.6
+     - 249.0, 325.7
+     - 316.1
+     - 18.3
    * - ``axil_clk``, SS
-     - 585.8, 644.8
-     - 644.8
-     - 21.4
+     - 552.8, 653.3
+     - 611.9
+     - 13.1
    * - ``axil_clk``, TT
-     - 428.9, 471.7
-     - 468.4
-     - 15.5
+     - 398.8, 470.1
+     - 442.1
+     - 9.6
    * - ``axil_clk``, FF
-     - 334.7, 370.1
-     - 365.0
-     - 12.2
+     - 308.3, 363.3
+     - 343.0
+     - 7.5
 
-The Liberty figures come from the views of top-final-11 and the mean arrivals from run top-signoff-9. The
+The Liberty figures come from the views of top-final-14 and the mean arrivals from run top-signoff-11; the
+driver's delay is the ``(in)`` step of the clock port in the run's setup report. The
 two count from different edges. The views were written from constraints without port drivers and without
 the 5% derates, so their clock tree paths run from an ideal edge at the pin to the earliest and the latest
 register, a slice's registers included. The mean arrivals count, as sign-off does, from the edge at the
@@ -252,7 +246,7 @@ Pass-through
 edges earlier, in every cycle and through both resets. The two register stages of 257 bits have no reset,
 so the outputs are undefined for the first two edges after power-up. The first stage sits at the spine's
 west side and the second at its east side, both on the block's balanced tree. Each leg between a stage and
-its pins runs about 155 um in a channel between the slices, on M4 and M6, without repeaters. Each side
+its pins runs about 136 um in a channel between the slices, on M4 and M6, without repeaters. Each side
 has 550 ps outside the block.
 
 Scan and BIST
@@ -265,8 +259,8 @@ through their inverting output, so a chain may invert its data, and ``tests/scan
 chain's length and polarity. Each slice's four chains hold 735, 735, 734 and 734 flops, and the top's own
 five chains hold 142 flops on ``axil_clk`` (chain 16) and 609, 608, 608 and 608 on ``core_clk`` (chains 17
 to 20), since each runs in one clock domain. No chain is longer than a slice's 735 flops. The scan shift
-simulation flushed every chain of the final netlists of slice-final-7 and top-final-11 with these lengths
-in the release run (*Release 1.0*). Hold both scan controls low in
+simulation flushed every chain of the final netlists of slice-final-10 and top-final-14 with these lengths
+in the release run (*Release 1.1*). Hold both scan controls low in
 functional operation.
 
 The memory BIST runs March C- on all 24 SRAMs at once. Start it with CONTROL.BIST_START over the AXI4-Lite
@@ -281,9 +275,19 @@ Estimates and open items
   at SS and FF, and their power counts at the larger of their Liberty power and the specification's
   estimate. Power, IR drop and the SRAM paths' timing are therefore estimates.
 - The bump model is ideal sources under 16 um pads. Package and bump resistance are not modelled.
-- The top does not pass sign-off. Run top-signoff-9 leaves 7 pass-through input legs over the 0.32 ns slew
-  limit at SS (worst ``input123/A`` at 0.340 ns, with the BUFx2 driver that the constraints assume at every
-  input; with a BUFx3 at the west neighbour in its place every leg is under it, at 0.294 ns or less on
-  the extraction of top-signoff-9, in a session of ``scripts/leg_drivers.tcl``), and 6,472 DRC markers on
-  the slices' SRAM pin pads that the tool reports at the top alone. Setup, hold, clocks, routing and LVS pass.
-  ``signoff/pending`` lists each open item with its figure.
+- The top's sign-off (top-signoff-11) leaves one item open: 5,727 DRC markers on the slices' SRAM pin pads,
+  which the tool reports at the top alone (``scripts/drc_memory_pins.py`` finds every one on such a pad).
+  Setup, hold, slew, clocks, IR drop, routing and LVS pass, and flat timing passes across the hierarchy
+  (flat-timing-12). ``signoff/pending`` lists the open item.
+- Flat timing reads the slice SRAMs' clock pins at 99.3 ps at SS and 86.5 ps at FF; sign-off's clock slew
+  check, which the registers pass at 36.4 ps at TT, leaves macro pins out.
+
+Release 1.0's block
+-------------------
+
+Release 1.0 (commit ``abf3f75``, ``make signoff OUTLINE=1.0``) is 375 x 275 um with slices of 148.6 um and the
+same pins, layers, modes, budgets, resets, scan chains and BIST. Its figures differ: 48 bumps of each net;
+196.1 mW at the virus load, 280.2 mA a rail, bumps from 0.12 to 25.2 mA; 1.116% of drop at the top and 0.165% in
+the slice; a clock latency of 644.8 ps at SS and a skew of 58.7 ps at the top (top-signoff-9); pass-through
+legs of about 155 um, with 7 input legs over the 0.32 ns slew limit at SS, worst 0.340 ns; 6,472 DRC markers
+on the slices' SRAM pin pads. Its release record (*Release 1.0*) gives the rest.

@@ -547,13 +547,14 @@ The maps of the release run, drawn by ``scripts/ir_map.py`` from its ``ir`` fold
 Compact outline
 ---------------
 
-The compact outline's first clean run (*Compact outline*, section Release runs) gives these drops on its final
-databases, under the same load and method. The top has 42 bumps of each net on the 325 x 275 um die against 48
-on release 1.0's, and its worst drop fell from 1.116% to 0.955%. Each slice's centre line, where sign-off
-draws the slice's current, now lies about 9 um from a bump column of one net and 16 um from one of the other,
-where release 1.0's lay on a column of one net and 25 um from the other. The slice's drop is
-as in release 1.0. Nothing was over its share, so no hot spot was cleared, and these are the ten worst of
-each net as ``scripts/ir_hotspots.py`` printed them in the run.
+Release 1.1's run (*Release 1.1*: slice-signoff-10 and top-signoff-11, on the final databases of its clean
+``make signoff``) gives these drops under the same load and method. The top has 42 bumps of each net on the
+325 x 275 um die against 48 on release 1.0's, and its worst drop fell from 1.116% to 0.955%. Each slice's centre
+line, where sign-off draws the slice's current, lies about 9 um from a bump column of one net and 16 um from one
+of the other, where release 1.0's lay on a column of one net and 25 um from the other. The slice's drop is as in
+release 1.0. Nothing was over its share, so no hot spot was cleared, and these are the ten worst of each net as
+``scripts/ir_hotspots.py`` printed them in the run. The compact outline's first clean run (top-signoff-10,
+slice-signoff-9) read the same worst drops to within 0.001%.
 
 .. list-table::
    :header-rows: 1
@@ -566,23 +567,23 @@ each net as ``scripts/ir_hotspots.py`` printed them in the run.
    * - ``dcn_slice``
      - VDD
      - 0.5%
-     - 0.173%
-     - slice-signoff-9
+     - 0.174%
+     - slice-signoff-10
    * - ``dcn_slice``
      - VSS
      - 0.5%
-     - 0.132%
-     - slice-signoff-9
+     - 0.133%
+     - slice-signoff-10
    * - ``dcn_top``
      - VDD
      - 1.9%
      - 0.955%
-     - top-signoff-10
+     - top-signoff-11
    * - ``dcn_top``
      - VSS
      - 1.9%
      - 0.953%
-     - top-signoff-10
+     - top-signoff-11
 
 dcn_slice VDD:
 
@@ -590,13 +591,13 @@ dcn_slice VDD:
 
    VDD: 10 worst hot spots, at least 5 um apart
      rank      x um      y um   drop mV   drop %  bump cell  instance
-        1     88.45     79.65     1.208    0.173     1,1     clkbuf_1_1__f_core_clk
+        1     88.45     79.65     1.218    0.174     1,1     clkbuf_1_1__f_core_clk
         2     47.03    103.95     0.836    0.119     0,2     FILLER_381_850
-        3    115.88     52.11     0.774    0.111     2,1     clkbuf_0_u_mac_array/_06064_
-        4     47.12    109.35     0.701    0.100     0,2     FILLER_401_852
+        3    115.88     52.11     0.773    0.110     2,1     clkbuf_0_u_mac_array/_06064_
+        4     47.03    109.35     0.701    0.100     0,2     FILLER_401_850
         5     84.24     88.29     0.701    0.100     1,1     clkmem_u_wgt_u_ram_clk
         6     94.28     48.87     0.687    0.098     1,0     clkbuf_1_0__f_core_clk
-        7     88.34    103.95     0.667    0.095     1,2     clkbuf_0_gen_lane[6].u_lane/_2901_
+        7     88.34    103.95     0.670    0.096     1,2     clkbuf_0_gen_lane[6].u_lane/_2901_
         8      9.44     86.69     0.623    0.089     0,1     u_bank2/u_ram
         9     36.16     86.69     0.617    0.088     0,1     u_bank3/u_ram
        10      9.44     44.16     0.615    0.088     0,0     u_bank0/u_ram
@@ -607,7 +608,7 @@ dcn_slice VSS:
 
    VSS: 10 worst hot spots, at least 5 um apart
      rank      x um      y um   drop mV   drop %  bump cell  instance
-        1     88.45     79.38     0.925    0.132     1,1     clkbuf_1_1__f_core_clk
+        1     88.45     79.38     0.933    0.133     1,1     clkbuf_1_1__f_core_clk
         2    115.88     51.84     0.719    0.103     2,1     clkbuf_0_u_mac_array/_06064_
         3     94.28     48.60     0.678    0.097     1,0     clkbuf_1_0__f_core_clk
         4     46.98    103.68     0.633    0.090     0,2     clkbuf_leaf_25_core_clk
@@ -615,8 +616,8 @@ dcn_slice VSS:
         6     36.16     86.30     0.626    0.089     0,1     u_bank3/u_ram
         7      9.44     43.78     0.625    0.089     0,0     u_bank0/u_ram
         8     36.16     43.78     0.620    0.089     0,0     u_bank1/u_ram
-        9     84.24     88.56     0.610    0.087     1,1     u_wgt/clkbalance_21422076
-       10     88.34    103.68     0.585    0.084     1,2     clkbuf_0_gen_lane[6].u_lane/_2901_
+        9     84.24     88.56     0.611    0.087     1,1     u_wgt/clkbalance_21422076
+       10     88.34    103.68     0.587    0.084     1,2     clkbuf_0_gen_lane[6].u_lane/_2901_
 
 dcn_top VDD:
 
@@ -625,15 +626,15 @@ dcn_top VDD:
    VDD: 10 worst hot spots, at least 5 um apart
      rank      x um      y um   drop mV   drop %  bump cell  instance
         1     65.88     66.18     6.688    0.955     1,1     u_slice2
-        2    259.09     66.18     6.625    0.946     5,1     u_slice3
+        2    259.09     66.18     6.626    0.947     5,1     u_slice3
         3    259.09    208.65     6.502    0.929     5,4     u_slice1
         4     65.88    208.65     6.477    0.925     1,4     u_slice0
-        5    187.03     75.17     5.732    0.819     3,1     u_acc0/u_ram
-        6    187.03     25.15     5.541    0.792     3,0     u_acc1/u_ram
-        7    180.14     73.71     4.881    0.697     3,1     u_accumulator/delaybuf_41_core_clk
-        8    180.60     68.31     4.114    0.588     3,1     u_acc0/hold10235
-        9    175.99     70.47     4.043    0.578     3,1     FILLER_257_3238
-       10    188.95    129.87     4.030    0.576     3,2     output1112
+        5    187.03     75.17     5.726    0.818     3,1     u_acc0/u_ram
+        6    187.03     25.15     5.539    0.791     3,0     u_acc1/u_ram
+        7    179.52     71.55     4.439    0.634     3,1     clkload1
+        8    180.79     66.69     4.064    0.581     3,1     PHY_EDGE_ROW_243_2_Right_1158
+        9    180.71     76.41     4.004    0.572     3,1     FILLER_279_3326
+       10    188.95    130.95     3.966    0.567     3,2     output1124
 
 dcn_top VSS:
 
@@ -646,19 +647,23 @@ dcn_top VSS:
         3    259.09     66.56     6.339    0.906     5,1     u_slice3
         4     65.88     66.56     6.156    0.879     1,1     u_slice2
         5    187.03     24.77     3.737    0.534     3,0     u_acc1/u_ram
-        6    188.95    143.10     3.662    0.523     3,2     output1007
-        7    144.07    146.88     3.476    0.497     2,2     clkbuf_leaf_10_core_clk_regs
-        8    187.03     74.78     3.357    0.480     3,1     u_acc0/u_ram
-        9    188.95    148.50     3.307    0.472     3,2     output1069
-       10    188.95    137.70     3.140    0.449     3,2     output945
+        6    188.95    143.10     3.671    0.524     3,2     output1007
+        7    187.03     74.78     3.359    0.480     3,1     u_acc0/u_ram
+        8    142.37    148.50     3.252    0.465     2,2     u_passthrough/west_data[243]$_DFF_P_
+        9    188.95    148.50     3.247    0.464     3,2     output1068
+       10    159.08     98.28     3.142    0.449     3,1     clkbuf_0_u_reduce/_2780_
 
-.. figure:: images/ir_dcn_slice_VDD_slice-signoff-9.png
+In run top-signoff-11 the 42 bumps of each net carry 278.4 mA. The most loaded VDD bump carries 22.1 mA at
+(250, 100) um and the least 0.25 mA at (0, 0) um, and the most loaded VSS bump 21.6 mA at (75, 75) um and the
+least 0.18 mA at (325, 275) um (``bump_currents.csv`` of the hand-off).
 
-   VDD drop of the compact slice, run slice-signoff-9
+.. figure:: images/ir_dcn_slice_VDD_slice-signoff-10.png
 
-.. figure:: images/ir_dcn_top_VDD_top-signoff-10.png
+   VDD drop of the compact slice, release run slice-signoff-10
 
-   VDD drop of the compact top, run top-signoff-10
+.. figure:: images/ir_dcn_top_VDD_top-signoff-11.png
+
+   VDD drop of the compact top, release run top-signoff-11
 
 Estimates
 ---------

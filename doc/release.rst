@@ -1,55 +1,150 @@
-Release 1.1 (not made)
-======================
+Release 1.1
+===========
 
-Release 1.1 is to be the compact outline's: a die of 325 x 275 um in place of 375 x 275 um, with the slices at
-54% so that the pass-through legs are about 136 um long (*Compact outline*). Its first clean ``make signoff``
-(commit ``6143235``, 03:18 to 05:55 UTC on 2026-12-26, 12 threads) signed off neither level, so no release
-is made. The table compares that run with release 1.0.
+Release 1.1 is the compact outline of commit ``b6d402d``: a die of 325 x 275 um in place of 375 x 275 um, with
+the slices at 54% so that the pass-through legs are about 136 um long (*Compact outline*). The function, the
+RTL, the macros and every target of the specification are release 1.0's. One ``make signoff`` ran from a clean
+checkout of that commit, uninterrupted, and built both levels from the RTL to their final databases, signed
+each off, ran the project's own checks and wrote the hand-off. The slice is signed off. The top's sign-off
+ends ``SIGNOFF OPEN`` on one item, the DRC row that the sign-off tool can't judge at the top, and every project
+check passes on the final databases, flat timing among them. Release 1.0's open slew item is closed.
+
+Later commits add the records of this run and the documents. Of what the flow and sign-off read they change
+only the runs table, from which the hand-off's manifest takes its run names, and the recorded figures in
+``runs/signoff.csv``, which the ``--release`` runs compare.
+
+Commit and runs
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - release commit
+     - ``b6d402d``; ``make signoff`` in a fresh clone, 07:32 to 10:55 UTC on 2026-12-26, 12 threads
+   * - slice final database
+     - slice-final-10
+   * - top final database
+     - top-final-14
+   * - slice sign-off
+     - slice-signoff-10, and the same database under ``--release`` (slice-release-3)
+   * - top sign-off
+     - top-signoff-11, and the same database under ``--release`` (top-release-4)
+   * - flat timing
+     - flat-timing-12
+   * - hand-off
+     - ``build/handoff/manifest.csv`` names slice-final-10, top-final-14 or top-signoff-11 and the commit of every
+       file; written again from a working copy with this run's rows in the runs table, on the run's
+       ``build/``, ``handoff_manifest: PASS``
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - verdict
+   * - ``dcn_slice``
+     - ``signoff run signoff/dcn_slice.toml``, run slice-signoff-10 (in the clone, so without the lock check)
+     - ``SIGNOFF PASS dcn_slice: 27 passed``
+   * - ``dcn_slice``
+     - ``signoff run signoff/dcn_slice.toml --release``, run slice-release-3, from the working copy
+     - ``SIGNOFF PASS dcn_slice: 29 passed`` (lock and record pass)
+   * - ``dcn_top``
+     - ``signoff run signoff/dcn_top.toml -D outline=compact``, run top-signoff-11 (in the clone)
+     - ``SIGNOFF OPEN dcn_top (not signed off): 27 passed; open: drc``
+   * - ``dcn_top``
+     - ``signoff run signoff/dcn_top.toml -D outline=compact --release``, run top-release-4, from the working copy
+     - ``TOP_RELEASE_PENDING``
+
+TOP_RELEASE_NOTE_PENDING
+
+Release 1.1 against release 1.0
+-------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - compact outline, slice-signoff-9 and top-signoff-10
-     - release 1.0, slice-signoff-7 and top-signoff-9
-   * - die, slice
+     - release 1.1 (slice-signoff-10, top-signoff-11)
+     - release 1.0 (slice-signoff-7, top-signoff-9)
+   * - die; slice
      - 325 x 275 um (89,375 um2); 129.6 x 130.7 um (16,936 um2)
      - 375 x 275 um (103,125 um2); 148.6 x 130.7 um (19,420 um2)
-   * - slice utilization (synthesized, final cells and macros)
-     - 54%, 61.3%
-     - 47%, 53.7%
-   * - pass-through leg, worst input leg slew at SS
-     - 136 um, every pin under 0.2857 ns
-     - 155 um, 0.340 ns (7 legs over)
+   * - slice utilization: synthesized target; final cells and macros
+     - 54%; 61.3%
+     - 47%; 53.7%
+   * - pass-through input leg; worst leg slew at SS
+     - 136 um; 0.2814 ns (``input121/A``), none over the limit at any corner
+     - 155 um; 0.340 ns (7 legs over the limit)
+   * - power at the virus load, slice / top
+     - 41.78 / 194.87 mW
+     - 41.95 / 196.1 mW
+   * - IR drop at virus power, slice / top (worse net)
+     - 0.174% / 0.955%
+     - 0.165% / 1.116%
    * - setup at SS, slice / top
-     - +19.0 / +12.7 ps
+     - +17.6 / +15.0 ps
      - +23.9 / +10.4 ps
    * - hold at FF, slice / top
-     - +5.2 / -2.4 ps (one scan path)
+     - +5.2 / +4.9 ps
      - +2.3 / +4.1 ps
-   * - slew
-     - slice: 8 pins of one bank select net, 0.344 ns at SS; top clean
-     - slice clean; top 7 legs over
+   * - slew, worst pin at SS, slice / top
+     - 0.2857 ns / 0.2814 ns, a leg
+     - clean / 7 legs over, 0.340 ns
    * - clock slew at TT, slice / top
-     - 32.2 / 53.2 ps
+     - 32.2 / 36.4 ps
      - 44.0 / 58.9 ps
-   * - IR drop, slice / top (worse net)
-     - 0.173% / 0.955%
-     - 0.165% / 1.116%
-   * - power at the virus load, slice / top
-     - 41.78 / 194.95 mW
-     - 41.95 / 196.1 mW
-   * - cells placed, slice / top
-     - 47,995 / 18,565
-     - 48,614 / 19,645
+   * - register clock slew at SS across the hierarchy (flat timing)
+     - 46.9 ps (flat-timing-12); 31.6 ps at FF
+     - 70.6 ps (flat-timing-10)
+   * - cells: slice synthesized, placed; top synthesized, placed
+     - 37,117, 47,999; 10,672, 18,757
+     - 37,117, 48,614; 10,672, 19,645
    * - DRC markers on slice SRAM pins at the top (tool row)
-     - 5,649
+     - 5,727
      - 6,472
 
-Open before release 1.1: the slice's bank select net (``dcn_slice:electrical``, two attempts), the top's
-hold at FF on one scan path (``dcn_top:slack``, no attempt yet), the top's levels check, which follows the
-slice, and the DRC tool row. A slew repair stage for the slice has been added since the run and was tested on
-its database only (runs slice-slew-1 and slice-slew-2), where it left the net at 0.334 ns at FF.
+Open items
+----------
+
+The one row of ``signoff/pending``:
+
+- DRC: 5,727 M4.W.3 markers at the top, every one on a slice's via pad over an M4 pin of the slice's SRAMs,
+  which have no layout. Sign-off draws LEF pins only for the black boxes placed at the level that it checks,
+  so at the top each pad stands alone; the slice's own run draws the pins and passes (slice-signoff-10). This
+  is a tool limit, the same in every top run since top-signoff-2, and ``scripts/drc_memory_pins.py`` finds
+  5,727 of 5,727 markers on such a pin in the release run.
+
+Closed in this release, each with its run: the pass-through legs (worst 0.2814 ns at SS, top-signoff-11),
+the slice's bank select net (0.2857 ns worst pin, slice-signoff-10; *Compact outline: closure decisions*), the
+top's hold (+4.9 ps at FF), flat timing (flat-timing-12), and the top's clock slew (36.4 ps at TT, with every
+register within 40 um of its leaf buffer after the closure's far-sink step). The scan shift simulation through
+all 21 chains, the four-state reset check and the DRC markers on SRAM pins pass on the final databases, and the
+gate-level BIST over all 24 SRAMs from AXI4-Lite, with its failing-compare case, passes in sign-off's gatesim
+check at both levels.
+
+Weaknesses
+----------
+
+- The compact outline's clock slew target, 5 ps under the 60 ps limit at every corner, holds for every register
+  clock pin across the hierarchy (46.9 ps at SS, 36.4 ps at TT, 31.6 ps at FF) but not for the slice SRAMs' clock pins,
+  which flat timing reads at 99.3 ps at SS and 86.5 ps at FF (flat-timing-12). Sign-off's clock slew check leaves
+  macro pins out, and the SRAMs' timing views are typical only; a BUFx8 drives each of them, against a BUFx2 and
+  172.9 ps in release 1.0.
+- Hold at FF has 4.9 ps to spare at the top and 5.2 ps in the slice, at the closure's 5 ps repair margin.
+- Sign-off's mutants check passes at both levels (slice 90% of all and 95% of control mutants, top 90% and
+  85%), and names its survivors: in the slice a BIST write select, a March element and direction, and one psum
+  valid bit; in the top the accumulator's tap-0 read, the load distributor's ring-full bit 5, the CSR's
+  ``bist_ended`` condition, a slice's March address, and the accumulator's ``result_valid`` condition. The bench
+  is locked from this release on, so they stay without a better test.
+- The slice's equivalence check rests 39 of 9,415 compare points on 20,000 random cycles rather than a proof.
+- The release repeats exactly only at 12 threads, which the Makefile pins. The release run shared the machine
+  with a 3-thread test of the closure stage for its first 1 h 45 min and with the slice's ``--release`` run
+  later, which changes its time but not its databases.
 
 Release 1.0
 ===========

@@ -188,3 +188,51 @@ the layout picture ``doc/images/dcn_top_compact_final.png``.
 The hand-off was written again from a working copy of ``10e9b47`` (the runs table with this run's rows) on the
 run's ``build/``: the manifest names slice-final-9, top-final-13 and top-signoff-10 for its 23 files and passes.
 It is a candidate's hand-off, not a release's.
+
+The third ``make signoff`` ran in a fresh clone of ``b6d402d``, with the three closure fixes of *Compact
+outline: closure decisions*, on 12 threads, uninterrupted, from 07:32 to 10:55 UTC (3 h 23 min; a 3-thread
+closure test and the slice's ``--release`` run shared the machine for part of it). It is release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-signoff-10
+     - top-signoff-11
+   * - verdict
+     - PASS, 27 passed
+     - OPEN, 27 passed; open drc (tool row)
+   * - setup, SS
+     - +17.6 ps
+     - +15.0 ps
+   * - hold, SS / FF
+     - +22.9 / +5.2 ps
+     - +9.7 / +4.9 ps
+   * - worst slew, SS / TT / FF
+     - 0.2857 / 0.2701 / 0.2790 ns
+     - 0.2814 (``input121/A``) / 0.2360 / 0.2224 ns
+   * - clock slew, TT
+     - 32.2 ps
+     - 36.4 ps
+   * - IR drop, VDD / VSS
+     - 0.174% / 0.133%
+     - 0.955% / 0.953%
+   * - power at the virus load
+     - 41.78 mW
+     - 194.87 mW
+   * - cells placed
+     - 47,999
+     - 18,757
+   * - DRC markers (tool row)
+     - 0
+     - 5,727 M4.W.3, all on slice SRAM pins
+
+The slice's slew stage split the bank select net as in slice-slew-3. The top's closure moved four far registers
+in its first round (at most +12.3 ps of arrival) and put hold buffers before two endpoints that its repair had
+left; its second round found no far register. Flat timing passes (flat-timing-12), with the register clock pins
+at 46.9 ps at SS and 31.6 ps at FF. The own checks pass on the final databases: the scan shift through all 21
+chains, the four-state reset check, the level figures (SLVT 26.1% in the slice and 13.5% at the top, both
+channels 11.26 um with no cell inside), the IR hot spots and the DRC markers on slice SRAM pins (5,727 of
+5,727). The drop maps of each level's worse net are ``doc/images/ir_dcn_slice_VDD_slice-signoff-10.png`` and
+``doc/images/ir_dcn_top_VDD_top-signoff-11.png``, and the layout picture ``doc/images/dcn_top_compact_final.png``
+is now of top-final-14.

@@ -6,19 +6,40 @@ and returns 32-bit sums. It is built in ASAP7 for 1.0 GHz at the slow corner as 
 with four hardened slices, `dcn_slice`, and 24 SRAM macros. Its main sign-off item is static IR drop under
 a power-virus load.
 
-**Release 1.1, on the compact outline, is not made yet.** The compact outline (325 x 275 um, slices at 54%,
-`runs/compact_outline.rst`) is the default. Its first full `make signoff` from a clean checkout (commit 6143235,
-12 threads) signed off neither level: the slice failed on 8 pins of one bank select net over the slew limit
-(0.344 ns at SS, run slice-signoff-9), and a stage that repairs the slice's slew on its extracted wires has been
-added since (`flow/scripts/eco_slew.tcl`) but has not run in a clean `make signoff`. The top's pass-through legs are closed there: no pin is over the
-slew limit (run top-signoff-10), and its sign-off fails only on hold at FF on one scan path (-2.4 ps) and on
-the slice's failure, with the DRC tool row open. Setup is +12.7 ps, the drop 0.955%, the clock slew 53.2 ps at
-TT and the power 194.95 mW (`runs/compact_outline.rst`, section Release runs).
+**Release 1.1 is commit b6d402d**, the compact outline (325 x 275 um, slices at 54%, `runs/compact_outline.rst`),
+which `make signoff` builds by default. One `make signoff` ran uninterrupted from a clean checkout of b6d402d
+(3 h 23 min on 12 threads, `doc/release.rst`, section Release 1.1). The slice is **signed off**: run slice-signoff-10 gives SIGNOFF PASS with all 27 checks that apply outside the working copy, and `signoff run --release` from the working copy gives SIGNOFF PASS with 29 checks (slice-release-3). The top's sign-off (top-signoff-11) passes 27 checks and leaves one item open, the DRC tool row below; TOP_RELEASE_README. Every project check passes on the final databases, flat timing among them (flat-timing-12), and the hand-off is written with its manifest.
 
 ![dcn_top of the compact outline, routed, with its four slices drawn in place](doc/images/dcn_top_compact_final.png)
 
-*The routed top of the compact outline (run top-final-13, 325 x 275 um) with each slice's final placement (run
-slice-final-9) drawn in place. Drawn by `scripts/layout_picture.py`.*
+*The routed top of release 1.1 (run top-final-14, 325 x 275 um) with each slice's final placement (run
+slice-final-10) drawn in place: SRAMs red, standard cells blue, channels and the slices' bank pin channels
+yellow. Drawn by `scripts/layout_picture.py`.*
+
+| target | specification | release 1.1 | run |
+|---|---|---|---|
+| core_clk at SS, func | 1.0 GHz | slice +17.6 ps; top +15.0 ps; flat +15.0 ps | slice-signoff-10, top-signoff-11, flat-timing-12 |
+| hold | 0 ps or more | slice +22.9 ps at SS, +5.2 ps at FF; top +9.7 ps at SS, +4.9 ps at FF; flat +4.9 ps at FF | slice-signoff-10, top-signoff-11, flat-timing-12 |
+| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.174% VDD, 0.133% VSS; top 0.955% VDD, 0.953% VSS | slice-signoff-10, top-signoff-11 |
+| power at the virus load | estimate | slice 41.78 mW; top with slices 194.87 mW | slice-signoff-10, top-signoff-11 |
+| slew | 0.32 ns | slice worst 0.2857 ns at SS; top no pin over the limit, the pass-through legs included: worst input121/A 0.2814 ns at SS | slice-signoff-10, top-signoff-11 |
+| clock slew | 60 ps (5 ps margin asked at every corner) | slice 32.2 ps at TT; top 36.4 ps at TT; registers across the hierarchy 46.9 ps at SS and 31.6 ps at FF; slice SRAM clock pins 99.3 ps at SS (not judged) | slice-signoff-10, top-signoff-11, flat-timing-12 |
+| routing, DRC, LVS | clean | slice clean; top routing and LVS clean, 5,727 DRC markers inside the slices (tool limit) | slice-signoff-10, top-signoff-11 |
+| outline | die 325 x 275 um, slice at 51 to 54% | die 325 x 275 um, slice 129.6 x 130.7 um at 54%, legs 136 um | `runs/compact_outline.rst` |
+| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized; 47,999 and 18,757 placed | slice-signoff-10, top-signoff-11 |
+| scan chains | no chain longer than a slice's | slices 735 to 734, top 142, 609, 608, 608, 608; the scan shift simulation passes through all 21 | release run |
+
+Closed in release 1.1: setup and hold in both modes at both levels and across the hierarchy, the pass-through
+legs' slew (release 1.0's open item), the slice's slew, clocks with every register within 40 um of its leaf
+buffer, IR drop at both levels, routing, LVS, the slice's DRC, structure, crossings, equivalence, the bench and
+mutants, scan, BIST and the four-state reset on the final netlists, and the hand-off. Open: the top's DRC tool
+row. Weaknesses, among them the slice SRAMs' clock pins over 60 ps at SS and the mutants that survive a locked
+bench, are in `doc/release.rst`, section Release 1.1.
+
+Records of release 1.1: `runs/compact_outline.rst` (the outline's derivation, its global-route judgement and
+the clean runs), `runs/compact_closure.rst` (the slice's split select net, the hold that repair read as met on a
+wire load model, the far registers of balancing buffers), `doc/ir.rst` (drops and hot spots) and
+`doc/integration.rst` (the compact block's pins, bumps, clocks and budgets).
 
 **Release 1.0 is commit abf3f75** (`doc/release.rst`) and is built with `make signoff OUTLINE=1.0`. Its figures
 follow.
