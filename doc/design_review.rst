@@ -228,7 +228,8 @@ and S23 from its first clean runs (*Compact outline: closure decisions*).
        against 0.32 ns at SS, behind the constraints' BUFx2, after three attempts on spacing and tracks.
      - serious
      - The compact outline sets the slice's width, and with it the legs' length, from the legs' slew.
-     - runs top-signoff-9 (155 um), outline-51 and outline-54 (legs stage), and the compact outline's sign-off
+     - runs top-signoff-9 (155 um), outline-51 and outline-54 (legs stage), and top-signoff-11 (136 um,
+       worst leg 0.2814 ns)
    * - S17
      - At 47% the slice is 148.6 um wide whatever the die: on a 325 um die that leaves a 25.6 um spine and
        155 um legs, so a smaller die alone shortens nothing.
@@ -274,7 +275,7 @@ and S23 from its first clean runs (*Compact outline: closure decisions*).
        repair and puts a hold buffer before each endpoint still under the margin, its new nets timed without
        wire.
      - runs slice-signoff-9, slice-slew-1 to slice-slew-3, top-signoff-10, top-closure-diag-1 to
-       top-closure-diag-3, and the release run's sign-off
+       top-closure-diag-3, slice-signoff-10 and top-signoff-11
    * - S23
      - Clock balancing gives the registers of a leaf a buffer of their own, and the closure moved far
        registers only between the tree builder's leaves: two pass-through registers stood 62 um from their
@@ -282,4 +283,4 @@ and S23 from its first clean runs (*Compact outline: closure decisions*).
      - minor
      - Balancing buffers count as leaves, a leaf's root is the gate or port that its buffers start from, the
        leaf nearest in arrival within reach is taken, and a leaf keeps its last register.
-     - runs flat-timing-11, top-sinks-1 to top-sinks-3, top-closure-test-1, and the release run's flat timing
+     - runs flat-timing-11, top-sinks-1 to top-sinks-3, top-closure-test-1 and flat-timing-12

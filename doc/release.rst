@@ -58,9 +58,10 @@ Verdicts
      - ``SIGNOFF OPEN dcn_top (not signed off): 27 passed; open: drc``
    * - ``dcn_top``
      - ``signoff run signoff/dcn_top.toml -D outline=compact --release``, run top-release-4, from the working copy
-     - ``TOP_RELEASE_PENDING``
+     - ``SIGNOFF FAIL dcn_top (not signed off): 29 passed; failed: drc``
 
-TOP_RELEASE_NOTE_PENDING
+The top's one open item, the DRC tool row, fails the release bars, which admit no pending row, so its
+``--release`` run fails by design, as release 1.0's did; lock and record pass.
 
 Release 1.1 against release 1.0
 -------------------------------
@@ -121,8 +122,8 @@ The one row of ``signoff/pending``:
 
 Closed in this release, each with its run: the pass-through legs (worst 0.2814 ns at SS, top-signoff-11),
 the slice's bank select net (0.2857 ns worst pin, slice-signoff-10; *Compact outline: closure decisions*), the
-top's hold (+4.9 ps at FF), flat timing (flat-timing-12), and the top's clock slew (36.4 ps at TT, with every
-register within 40 um of its leaf buffer after the closure's far-sink step). The scan shift simulation through
+top's hold (+4.9 ps at FF), flat timing (flat-timing-12), and the top's clock slew (36.4 ps at TT; the
+closure's last round found no register of a register leaf more than 40 um from its buffer). The scan shift simulation through
 all 21 chains, the four-state reset check and the DRC markers on SRAM pins pass on the final databases, and the
 gate-level BIST over all 24 SRAMs from AXI4-Lite, with its failing-compare case, passes in sign-off's gatesim
 check at both levels.

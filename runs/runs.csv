@@ -139,3 +139,4 @@ top-final-14,b6d402d,dcn_top,final,,,,0,0,,18757,"the same run's top on slice-fi
 top-signoff-11,b6d402d,dcn_top,sign-off,15.0,0,4.9,,5727,2485,10672,"SIGNOFF OPEN 27 passed; open drc (tool row, 5,727 M4.W.3, all on slice SRAM pins); setup +15.0 SS, hold +9.7 SS +4.9 FF; no pin over 0.32 ns, worst input121/A 0.2814 ns SS, 0.236 TT, pt_out_data[195] 0.2224 FF; clock slew 36.4 ps TT; IR 0.955% VDD 0.953% VSS; 194.87 mW; own checks pass: scan shift (21 chains), four-state reset, level figures (SLVT 13.5%, channels 11.26 um, no cell inside), IR hot spots, DRC markers on SRAM pins (5,727 of 5,727)"
 flat-timing-12,b6d402d,both,flat timing,15.0,0,4.9,,,,,"on slice-signoff-10 and top-signoff-11: FLAT TIMING PASS; func SS setup +15.0 hold +9.7, FF hold +4.9, shift FF hold +5.6, no pin over the slew limit; register clock pins 46.9 ps at SS and 31.6 ps at FF (u_load_dist/wgt_data[92]), slice SRAM clock pins 99.3 ps at SS and 86.5 ps at FF (not judged)"
 slice-release-3,2e18f6b,dcn_slice,sign-off,17.6,0,5.2,,0,5634,37117,"signoff run --release from the working copy on release 1.1's build (slice-final-10): SIGNOFF PASS 29 passed (lock and record pass)"
+top-release-4,918f140,dcn_top,sign-off,15.0,0,4.9,,5727,2485,10672,"signoff run --release -D outline=compact from the working copy on release 1.1's build (top-final-14): SIGNOFF FAIL 29 passed; failed drc, the tool row, which the release bars do not admit as pending; lock and record pass"

@@ -8,7 +8,7 @@ a power-virus load.
 
 **Release 1.1 is commit b6d402d**, the compact outline (325 x 275 um, slices at 54%, `runs/compact_outline.rst`),
 which `make signoff` builds by default. One `make signoff` ran uninterrupted from a clean checkout of b6d402d
-(3 h 23 min on 12 threads, `doc/release.rst`, section Release 1.1). The slice is **signed off**: run slice-signoff-10 gives SIGNOFF PASS with all 27 checks that apply outside the working copy, and `signoff run --release` from the working copy gives SIGNOFF PASS with 29 checks (slice-release-3). The top's sign-off (top-signoff-11) passes 27 checks and leaves one item open, the DRC tool row below; TOP_RELEASE_README. Every project check passes on the final databases, flat timing among them (flat-timing-12), and the hand-off is written with its manifest.
+(3 h 23 min on 12 threads, `doc/release.rst`, section Release 1.1). The slice is **signed off**: run slice-signoff-10 gives SIGNOFF PASS with all 27 checks that apply outside the working copy, and `signoff run --release` from the working copy gives SIGNOFF PASS with 29 checks (slice-release-3). The top's sign-off (top-signoff-11) passes 27 checks and leaves one item open, the DRC tool row below; `--release` gives SIGNOFF FAIL on that item alone, with 29 checks passed (top-release-4). Every project check passes on the final databases, flat timing among them (flat-timing-12), and the hand-off is written with its manifest.
 
 ![dcn_top of the compact outline, routed, with its four slices drawn in place](doc/images/dcn_top_compact_final.png)
 
@@ -30,8 +30,8 @@ yellow. Drawn by `scripts/layout_picture.py`.*
 | scan chains | no chain longer than a slice's | slices 735 to 734, top 142, 609, 608, 608, 608; the scan shift simulation passes through all 21 | release run |
 
 Closed in release 1.1: setup and hold in both modes at both levels and across the hierarchy, the pass-through
-legs' slew (release 1.0's open item), the slice's slew, clocks with every register within 40 um of its leaf
-buffer, IR drop at both levels, routing, LVS, the slice's DRC, structure, crossings, equivalence, the bench and
+legs' slew (release 1.0's open item), the slice's slew, clocks (the closure's last round found no register of
+a register leaf more than 40 um from its buffer), IR drop at both levels, routing, LVS, the slice's DRC, structure, crossings, equivalence, the bench and
 mutants, scan, BIST and the four-state reset on the final netlists, and the hand-off. Open: the top's DRC tool
 row. Weaknesses, among them the slice SRAMs' clock pins over 60 ps at SS and the mutants that survive a locked
 bench, are in `doc/release.rst`, section Release 1.1.
