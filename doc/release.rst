@@ -7,7 +7,10 @@ RTL, the macros and every target of the specification are release 1.0's. One ``m
 checkout of that commit, uninterrupted, and built both levels from the RTL to their final databases, signed
 each off, ran the project's own checks and wrote the hand-off. The slice is signed off. The top's sign-off
 ends ``SIGNOFF OPEN`` on one item, the DRC row that the sign-off tool can't judge at the top, and every project
-check passes on the final databases, flat timing among them. Release 1.0's open slew item is closed.
+check passes on the final databases, flat timing among them. Release 1.0's open slew item is closed. A run
+started before it from a clone of ``372b634`` was stopped in the slice's slew stage, since a test of the top's
+closure stage on the candidate before's database had stopped on a balancing buffer left without a load
+(top-closure-test-1); ``b6d402d`` keeps a leaf's last register.
 
 Later commits add the records of this run and the documents. Of what the flow and sign-off read they change
 only the runs table, from which the hand-off's manifest takes its run names, and the recorded figures in

@@ -191,7 +191,9 @@ It is a candidate's hand-off, not a release's.
 
 The third ``make signoff`` ran in a fresh clone of ``b6d402d``, with the three closure fixes of *Compact
 outline: closure decisions*, on 12 threads, uninterrupted, from 07:32 to 10:55 UTC (3 h 23 min; a 3-thread
-closure test and the slice's ``--release`` run shared the machine for part of it). It is release 1.1:
+closure test and the slice's ``--release`` run shared the machine for part of it). A run from a clone of
+``372b634``, started 44 minutes before, was stopped in the slice's slew stage when the closure test
+top-closure-test-1 stopped on a balancing buffer left without a load. The run of ``b6d402d`` is release 1.1:
 
 .. list-table::
    :header-rows: 1
