@@ -135,10 +135,11 @@ Weaknesses
 ----------
 
 - The compact outline's clock slew target, 5 ps under the 60 ps limit at every corner, holds for every register
-  clock pin across the hierarchy (46.9 ps at SS, 36.4 ps at TT, 31.6 ps at FF) but not for the slice SRAMs' clock pins,
-  which flat timing reads at 99.3 ps at SS and 86.5 ps at FF (flat-timing-12). Sign-off's clock slew check leaves
-  macro pins out, and the SRAMs' timing views are typical only; a BUFx8 drives each of them, against a BUFx2 and
-  172.9 ps in release 1.0.
+  clock pin across the hierarchy (46.9 ps at SS, 36.4 ps at TT, 31.6 ps at FF) and for the top's own macro clock
+  pins, the four slices' and the six top SRAMs', at 37.6 ps at most over both corners (top-macro-clocks-1), but
+  not for the slice SRAMs' clock pins, which flat timing reads at 99.3 ps at SS and 86.5 ps at FF
+  (flat-timing-12). Sign-off's clock slew check leaves macro pins out, and the SRAMs' timing views are typical
+  only; a BUFx8 drives each of them, against a BUFx2 and 172.9 ps in release 1.0.
 - Hold at FF has 4.9 ps to spare at the top and 5.2 ps in the slice, at the closure's 5 ps repair margin.
 - Sign-off's mutants check passes at both levels (slice 90% of all and 95% of control mutants, top 90% and
   85%), and names its survivors: in the slice a BIST write select, a March element and direction, and one psum

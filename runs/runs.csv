@@ -140,3 +140,4 @@ top-signoff-11,b6d402d,dcn_top,sign-off,15.0,0,4.9,,5727,2485,10672,"SIGNOFF OPE
 flat-timing-12,b6d402d,both,flat timing,15.0,0,4.9,,,,,"on slice-signoff-10 and top-signoff-11: FLAT TIMING PASS; func SS setup +15.0 hold +9.7, FF hold +4.9, shift FF hold +5.6, no pin over the slew limit; register clock pins 46.9 ps at SS and 31.6 ps at FF (u_load_dist/wgt_data[92]), slice SRAM clock pins 99.3 ps at SS and 86.5 ps at FF (not judged)"
 slice-release-3,2e18f6b,dcn_slice,sign-off,17.6,0,5.2,,0,5634,37117,"signoff run --release from the working copy on release 1.1's build (slice-final-10): SIGNOFF PASS 29 passed (lock and record pass)"
 top-release-4,918f140,dcn_top,sign-off,15.0,0,4.9,,5727,2485,10672,"signoff run --release -D outline=compact from the working copy on release 1.1's build (top-final-14): SIGNOFF FAIL 29 passed; failed drc, the tool row, which the release bars do not admit as pending; lock and record pass"
+top-macro-clocks-1,0134375,dcn_top,clock slew (diagnosis),,,,,,,,"the flow's STA on top-final-14 and its extraction, SS and FF, 3 threads: the clock pins of the top's macros at 37.6 ps at most (u_acc0/u_ram/wclk), the four slices' core_clk pins 24.0 to 28.0 ps; the slices' own SRAM clock pins are inside the slice and read 99.3 ps at SS in flat-timing-12"
