@@ -23,7 +23,7 @@ yellow. Drawn by `scripts/layout_picture.py`.*
 | static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.174% VDD, 0.133% VSS; top 0.955% VDD, 0.953% VSS | slice-signoff-10, top-signoff-11 |
 | power at the virus load | estimate | slice 41.78 mW; top with slices 194.87 mW | slice-signoff-10, top-signoff-11 |
 | slew | 0.32 ns | slice worst 0.2857 ns at SS; top no pin over the limit, the pass-through legs included: worst input121/A 0.2814 ns at SS | slice-signoff-10, top-signoff-11 |
-| clock slew | 60 ps (5 ps margin asked at every corner) | slice 32.2 ps at TT; top 36.4 ps at TT; registers across the hierarchy 46.9 ps at SS and 31.6 ps at FF; slice SRAM clock pins 99.3 ps at SS (not judged) | slice-signoff-10, top-signoff-11, flat-timing-12 |
+| clock slew | 60 ps (5 ps margin asked at every corner) | slice 32.2 ps at TT; top 36.4 ps at TT; registers across the hierarchy 46.9 ps at SS and 31.6 ps at FF; the top's macro clock pins 37.6 ps at most; slice SRAM clock pins 99.3 ps at SS (not judged) | slice-signoff-10, top-signoff-11, flat-timing-12, top-macro-clocks-1 |
 | routing, DRC, LVS | clean | slice clean; top routing and LVS clean, 5,727 DRC markers inside the slices (tool limit) | slice-signoff-10, top-signoff-11 |
 | outline | die 325 x 275 um, slice at 51 to 54% | die 325 x 275 um, slice 129.6 x 130.7 um at 54%, legs 136 um | `runs/compact_outline.rst` |
 | cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized; 47,999 and 18,757 placed | slice-signoff-10, top-signoff-11 |
