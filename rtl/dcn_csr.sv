@@ -131,6 +131,7 @@ module dcn_csr (
   assign bist_accept = control_write & s_axil_wdata[1] & !s_axil_wdata[0] & !busy & !bist_running & !engine_reset;
   assign status_clear = write_fire & (write_index == STATUS) & s_axil_wstrb[0];
 
+  // Drop the busy levels at the first edge that sees an engine reset, so that one reset sets ABORTED once
   always_ff @(posedge clk) begin
     if (reset) begin
       start_pulse <= 1'b0;
@@ -143,9 +144,9 @@ module dcn_csr (
       start_pulse <= start_accept;
       bist_start_pulse <= bist_accept;
       job_pending <= start_accept | (job_pending & !job_busy & !engine_reset);
-      job_seen <= job_busy;
+      job_seen <= job_busy & !engine_reset;
       bist_pending <= bist_accept | (bist_pending & !bist_busy & !engine_reset);
-      bist_seen <= bist_busy;
+      bist_seen <= bist_busy & !engine_reset;
     end
   end
 
