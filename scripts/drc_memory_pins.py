@@ -42,6 +42,7 @@ def read_markers(path, rule):
     if not os.path.isfile(path):
         fail(f"{path} does not exist")
     markers = []
+    others = []
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.split()
@@ -55,6 +56,15 @@ def read_markers(path, rule):
                 fail(f"{path} line {number} is not 'RULE x0 y0 x1 y1': {line.rstrip()}")
             if fields[0] == rule:
                 markers.append((number, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            else:
+                others.append((number, line.rstrip()))
+
+    # Fail on any other rule, since the pending row covers only this one
+    if others:
+        rules = collections.Counter(line.split()[0] for _, line in others)
+        fail(f"{path} has {len(others)} markers of rules other than {rule}: "
+             + ", ".join(f"{name} {count}" for name, count in sorted(rules.items())),
+             [f"line {number}: {line}" for number, line in others[:10]])
     return markers
 
 
