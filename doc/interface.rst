@@ -110,15 +110,17 @@ Ports
 
 Tie ``scan_en`` and ``scan_mode`` low in functional operation. Every handshake output is driven from
 registers through at most one gate, so it changes only shortly after a clock edge. The gate takes the
-domain's reset and, for the stream readies, the START and BIST_START pulses, so that no beat enters in the
-cycle in which a job or the BIST begins.
+domain's reset, the BIST_START pulse for all three stream readies and the START pulse for
+``s_tile_tready``, so that no beat enters in the cycle in which the BIST begins and no tile beat in the cycle
+in which a job begins.
 
 Registers
 ---------
 
 The registers are 32 bits wide at byte addresses, and address bits 1:0 are ignored. A read of an unused
-address returns 0 and a write to one is ignored. Both responses are always OKAY (0). A field marked W1C is
-cleared by writing 1 to it.
+address returns 0 and a write to one is ignored. Bits outside the listed fields (CONTROL 31:5 and 3:2,
+STATUS 31:7 and 3:2, JOB 31:13, BIST_MASK and BIST_FAIL 31:24) read 0 and ignore writes. Both responses are
+always OKAY (0). A field marked W1C is cleared by writing 1 to it.
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +208,35 @@ cleared by writing 1 to it.
      - 23:0
      - R
      - 0
-     - fail bit of each macro in the last BIST run
+     - fail bit of each macro in the last BIST that completed; a running or stopped BIST leaves it unchanged
 
 ``irq`` is IRQ_ENABLE and (DONE or BIST_DONE or ABORTED), registered on ``axil_clk``, so it follows a
 change of those bits one ``axil_clk`` edge later.
+
+The STATUS bits change at the ``axil_clk`` edges below. A read that completes at the edge of a change
+returns the value before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge of the change
+     - change
+   * - START write
+     - the write's edge, so that BUSY reads 1 from the next edge
+     - BUSY set
+   * - BIST_START write
+     - the write's edge, so that BIST_BUSY reads 1 from the next edge
+     - BIST_BUSY set
+   * - job's last result beat accepted
+     - the first edge two or more ``core_clk`` cycles after that beat
+     - DONE set, ISSUE_CYCLES written, BUSY cleared
+   * - end of the BIST
+     - the edge after which the stream readies rise again
+     - BIST_DONE set, BIST_FAIL written, BIST_BUSY cleared
+   * - engine reset (edge A, in ``core_clk`` edges, as in *Resets*)
+     - the first edge after ``core_clk`` edge A + 2
+     - ABORTED set if BUSY or BIST_BUSY read 1, and BUSY and BIST_BUSY cleared
 
 The macros are numbered for BIST_MASK and BIST_FAIL as follows. Bit 5s + k is bank k (0 to 3) of slice s,
 bit 5s + 4 is the weight SRAM of slice s, and bits 20 to 23 are ``u_off0``, ``u_off1``, ``u_acc0`` and
@@ -247,10 +274,11 @@ the 9 taps (kx fastest), one word, whose field f carries pass f of the batch. A 
 passes, and the fields beyond its last pass are padding whose value is ignored. Strip after
 strip the same sequence is sent again. TLAST is ignored.
 
-The engine holds up to 64 words in a ring. ``s_wgt_tready`` is low while the ring is full, frees a word
-after its last read, and can also be low for single cycles in which the weight SRAM serves a read. Beats are
-accepted whether a job runs or not, except during reset and BIST, and beats sent ahead stay for the next
-job.
+The engine holds up to 64 words in a ring, and a word is freed after its last read. The first three beats
+of a word are taken even while the ring is full. ``s_wgt_tready`` is low for a word's fourth beat while the
+ring is full and in cycles in which the word's write would meet a read of the weight SRAM. Those are single
+cycles, except in one-pixel strips, which read the weight SRAM in consecutive cycles. Beats are accepted
+whether a job runs or not, except during reset and BIST, and beats sent ahead stay for the next job.
 
 Offsets
 -------
@@ -283,11 +311,16 @@ for the next job.
 Results
 -------
 
-For each batch of each strip, in order, ``m_res`` carries np x L beats, passes first and then pixels: the
-beat for batch pass j and pixel i carries output pixel (X + i, Y), with the result of output channel
+For each batch of each strip, in order, ``m_res`` carries np x L beats. Beat j x L + i of the batch is
+the one for batch pass j and pixel i. It carries output pixel (X + i, Y), with the result of output channel
 4b + j in bits 31:0 and 0 in bits 63:32, where b is the batch's index in the strip. TLAST is
-high on the last beat of each batch. The job ends, and STATUS.BUSY falls, after its last result beat has
-been accepted.
+high on the last beat of each batch. The job ends after its last result beat has been accepted, and
+STATUS.DONE is set as *Registers* gives.
+
+You must take results while you send a job's inputs. Issue waits for an accumulator to drain, and the
+weight and offset ports wait for issue, so a host that sends all of a job's weights and offsets before it
+takes any result stalls for good once the job is longer than the weight ring, the two offset slots and the
+two accumulators hold.
 
 Pass-through
 ------------
@@ -308,18 +341,18 @@ Jobs, BIST and conflicts
 ------------------------
 
 A job runs from the START write until its last result beat has left. It copies JOB when it starts. You
-may write JOB, IRQ_ENABLE and BIST_MASK at any time, and a change takes effect at the next start.
+may write JOB and BIST_MASK at any time, and a change takes effect at the next start.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - outcome
-   * - START while BUSY or BIST_BUSY
+   * - START while STATUS reads BUSY or BIST_BUSY at that edge
      - ignored
    * - START while the engine domain is in reset
      - ignored
-   * - BIST_START while BUSY or BIST_BUSY, or in the same write as START
+   * - BIST_START while STATUS reads BUSY or BIST_BUSY at that edge, or in the same write as START
      - ignored; a START in the same write takes effect
    * - a read and a write of one register complete at the same edge
      - the read returns the value before the write
@@ -362,7 +395,10 @@ edge R the first at which it is sampled high again.
 
 - The engine domain's control enters reset after edge A + 2. ``s_tile_tready``, ``s_wgt_tready``,
   ``s_off_tready`` and ``m_res_tvalid`` are low after edge A + 2, so no transfer on these ports completes at
-  edge A + 3 or later. A transfer that completed at edges A to A + 2 is discarded with the job.
+  edge A + 3 or later. Weight and offset beats that complete at edges A to A + 2 are discarded with the
+  job. Tile beats that complete at those edges are written to the tile, which survives the reset. A job
+  ends with DONE if DONE is set no later than edge A + 2, and is otherwise aborted with ABORTED, even when
+  all its results have left.
 - The running job or BIST stops. Its results are lost, the weight ring, the offset slots and the
   accumulators are emptied, and BUSY and BIST_BUSY read 0. STATUS.ABORTED is set if a job or the BIST was
   running, and START and BIST_START are ignored while the domain is in reset.
@@ -375,8 +411,10 @@ edge R the first at which it is sampled high again.
 - The register domain enters reset after edge A + 2. AWREADY, WREADY, BVALID, ARREADY, RVALID and ``irq``
   are low after edge A + 2. A write or read in progress is dropped, and every register returns to its reset
   value.
-- The engine domain's control is reset too, within one ``core_clk`` cycle of the register domain, with the
-  same effects as ``core_rst_n`` except that ABORTED is not kept.
+- The engine domain's control enters reset one ``core_clk`` cycle after ``axil_clk`` edge A + 1, one cycle
+  before the register domain, with the same effects as ``core_rst_n`` except that ABORTED is not kept. No
+  stream transfer completes after that ``core_clk`` edge. Tile beats that complete before the stream ports
+  close are written to the tile.
 - The register domain leaves reset after edge R + 2, and the first AXI4-Lite transfer can complete at edge
   R + 4. The engine domain leaves reset one ``core_clk`` cycle after edge R + 1, and its first stream
   transfer can complete two ``core_clk`` edges after that.

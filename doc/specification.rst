@@ -27,7 +27,8 @@ Issue is held in four cases:
    the idle offset SRAM while the previous strip is computed, so a strip that is much shorter than the next
    one stalls until the next one's offsets are in.
 2. The weight word of the next (tap, pass) is not yet in the weight SRAM. This matters only for one-pixel
-   strips with many passes, whose weight reads leave few free cycles for writes.
+   strips with many passes, whose weight reads leave few free cycles for writes. The throughput figure
+   applies to full strips, and the rate of one-pixel strips is not specified.
 3. A tap's sweep of the batch is shorter than 4 cycles. The accumulator's read-modify-write needs four
    cycles between two accesses to one word, so the sweep is padded with idle cycles to 4.
 4. The accumulator SRAM that the batch will use still holds results of an earlier batch that have not all
