@@ -158,6 +158,25 @@ if {[info exists ::env(FLAT_MODE)]} {
   }
   puts "FLAT RESULT $mode $corner [join [lmap value $figures { format %.1f $value }]]"
 
+  # Report the worst slack of the paths between the two clocks
+  # The chip must drive both clock pins with aligned edges, and these slacks bound the skew between the pins.
+  set crossing {}
+  foreach {from to} {axil_clk core_clk core_clk axil_clk} {
+    foreach side {max min} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        lappend crossing none
+        continue
+      }
+      set path [lindex $paths 0]
+      lappend crossing [format %.1f [get_property $path slack]]
+      puts "Worst $side path from $from to $to:"
+      report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -format full_clock_expanded -digits 1
+    }
+  }
+  puts "FLAT CROSSING $mode $corner [join $crossing]"
+
   # Count the pins over their transition limit
   # The slices' timing views carry no transition limit, so only the flat design shows a slice's input buffers
   # behind a slow net from the top.
@@ -255,6 +274,12 @@ foreach session $sessions {
     lappend failures "$mode $corner gave no clock slew"
     continue
   }
+  if {![regexp -line "^FLAT CROSSING $mode $corner (\\S+) (\\S+) (\\S+) (\\S+)$" $text -> axil_core_setup \
+      axil_core_hold core_axil_setup core_axil_hold] || "none" in [list $axil_core_setup $axil_core_hold \
+      $core_axil_setup $core_axil_hold]} {
+    lappend failures "$mode $corner gave no slack between the two clocks"
+    continue
+  }
   set passed [expr {$setup_wns >= 0 && $hold_wns >= 0}]
   if {!$passed} { lappend failures "$mode $corner slack" }
   # Slews on placement estimates are only noted, as the unannotated nets are.
@@ -268,6 +293,16 @@ foreach session $sessions {
     [expr {$passed ? "PASS" : "FAIL"}] $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $slew_count]
   lappend rows [format "     %-6s %-3s  clock slew %.1f ps at %s, at memories %.1f ps at %s (not judged)" $mode $corner \
     $clock_slew $clock_pin $memory_slew $memory_pin]
+
+  # Derive the skew allowed between the clock pins
+  # A later axil_clk takes setup from the paths into core_clk and hold from the paths into axil_clk, and an
+  # earlier one the reverse.
+  set late [expr {min($axil_core_setup, $core_axil_hold)}]
+  set early [expr {min($axil_core_hold, $core_axil_setup)}]
+  lappend rows [format "     %-6s %-3s  axil_clk to core_clk setup %.1f hold %.1f ps, core_clk to axil_clk setup %.1f hold %.1f ps" \
+    $mode $corner $axil_core_setup $axil_core_hold $core_axil_setup $core_axil_hold]
+  lappend rows [format "     %-6s %-3s  skew allowed at the pins: axil_clk up to %.1f ps after core_clk, up to %.1f ps before (not judged)" \
+    $mode $corner $late $early]
 }
 if {$source eq "placed"} {
   puts "Placed databases with parasitics estimated from placement and ideal clocks: these figures are estimates"
