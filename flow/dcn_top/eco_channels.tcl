@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/channel_tracks.tcl
 
 # Take the fill out while the router works, as the hold stage does
 remove_fillers
+clear_clock_rules $block
 
 # Route the legs again
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)

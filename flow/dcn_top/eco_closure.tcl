@@ -17,6 +17,7 @@ report_check_types -max_slew -violators -digits 4
 
 # Make room, and hold the placed cells
 remove_fillers
+clear_clock_rules $block
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -17,6 +17,7 @@ report_tns -min
 
 # Make room for new buffers, and hold the placed cells
 remove_fillers
+clear_clock_rules $block
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -56,3 +56,22 @@ set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Take the clock nets' spacing rule off before an ECO route, where the level's settings ask for it
+# In an ECO session the router checks the vias that the route stage put on these nets' pins against the double
+# spacing, flags those next to a rail and cannot move them (176 markers on the top's unchanged route database of
+# run top-final-15, none in the route stage itself, none once the rule is off). The nets keep their wires; only
+# the check and any wire routed again take the default rule.
+proc clear_clock_rules {block} {
+  if {![info exists ::env(ECO_CLEAR_CLOCK_RULES)] || !$::env(ECO_CLEAR_CLOCK_RULES)} {
+    return
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Clock rules: default spacing on $cleared nets"
+}
