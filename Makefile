@@ -70,6 +70,7 @@ signoff:
 	$(call check,signoff run signoff/dcn_top.toml -D outline=$(OUTLINE) -j $(THREADS) --record,dcn_top: signoff run)
 	$(call check,$(FLOW) top-handoff,hand-off views)
 	$(call check,openroad -python -exit scripts/drc_memory_pins.py --violations build/signoff/dcn_top/drc/violations.txt \
+	  --report build/signoff/dcn_top/report.json \
 	  --top-odb build/flow/dcn_top/6_final.odb --slice-odb build/flow/dcn_slice/6_final.odb --rule M4.W.3,dcn_top: DRC markers on slice SRAM pins)
 	$(call check,$(MAKE) -C tests/scan_shift LEVEL=dcn_top DB=build/flow/dcn_top/6_final.odb \
 	  SLICE_DB=build/flow/dcn_slice/6_final.odb,dcn_top: scan shift)

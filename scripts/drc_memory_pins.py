@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import json
 import os
 import sys
 
@@ -38,11 +39,24 @@ def apply(transform, x0, y0, x1, y1):
             max(low.x(), high.x()), max(low.y(), high.y()))
 
 
-def read_markers(path, rule):
+def judged_rules(path):
+    # Sign-off makes each rule that it judges and finds broken an item rule/NAME of its drc check
+    if not os.path.isfile(path):
+        fail(f"{path} does not exist")
+    with open(path) as file:
+        report = json.load(file)
+    check = report.get("checks", {}).get("drc")
+    if not check or not check.get("items"):
+        fail(f"{path} has no drc check with items")
+    return {item["name"][len("rule/"):]: item["status"] for item in check["items"] if item["name"].startswith("rule/")}
+
+
+def read_markers(path, rule, judged):
     if not os.path.isfile(path):
         fail(f"{path} does not exist")
     markers = []
     others = []
+    unjudged = collections.Counter()
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.split()
@@ -56,14 +70,21 @@ def read_markers(path, rule):
                 fail(f"{path} line {number} is not 'RULE x0 y0 x1 y1': {line.rstrip()}")
             if fields[0] == rule:
                 markers.append((number, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
-            else:
+            elif fields[0] in judged:
                 others.append((number, line.rstrip()))
+            else:
+                unjudged[fields[0]] += 1
 
-    # Fail on any other rule, since the pending row covers only this one
-    if others:
+    # Report the rules that sign-off leaves unjudged, since stock blocks break them too
+    print(f"{sum(unjudged.values())} markers in {len(unjudged)} rules that sign-off does not judge: "
+          + ", ".join(f"{name} {count}" for name, count in sorted(unjudged.items())), flush=True)
+
+    # Fail on any other rule that sign-off judges, since the pending row covers only this one
+    broken = sorted(name for name, status in judged.items() if name != rule and status != "pass")
+    if others or broken:
         rules = collections.Counter(line.split()[0] for _, line in others)
-        fail(f"{path} has {len(others)} markers of rules other than {rule}: "
-             + ", ".join(f"{name} {count}" for name, count in sorted(rules.items())),
+        fail(f"sign-off judges rules other than {rule} broken: "
+             + ", ".join(sorted(set(broken) | set(rules))) + f"; {len(others)} of their markers in {path}",
              [f"line {number}: {line}" for number, line in others[:10]])
     return markers
 
@@ -108,6 +129,7 @@ def bucket_range(low, high):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--violations", required=True)
+    parser.add_argument("--report", required=True, help="the sign-off run's report.json")
     parser.add_argument("--top-odb", required=True)
     parser.add_argument("--slice-odb", required=True)
     parser.add_argument("--rule", default="M4.W.3")
@@ -117,7 +139,7 @@ def main():
     args = parser.parse_args()
 
     # Read markers
-    markers = read_markers(args.violations, args.rule)
+    markers = read_markers(args.violations, args.rule, judged_rules(args.report))
     print(f"read {len(markers)} {args.rule} markers from {args.violations}", flush=True)
     if not markers:
         fail(f"{args.violations} has no {args.rule} marker")
