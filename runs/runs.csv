@@ -141,3 +141,14 @@ flat-timing-12,b6d402d,both,flat timing,15.0,0,4.9,,,,,"on slice-signoff-10 and 
 slice-release-3,2e18f6b,dcn_slice,sign-off,17.6,0,5.2,,0,5634,37117,"signoff run --release from the working copy on release 1.1's build (slice-final-10): SIGNOFF PASS 29 passed (lock and record pass)"
 top-release-4,918f140,dcn_top,sign-off,15.0,0,4.9,,5727,2485,10672,"signoff run --release -D outline=compact from the working copy on release 1.1's build (top-final-14): SIGNOFF FAIL 29 passed; failed drc, the tool row, which the release bars do not admit as pending; lock and record pass"
 top-macro-clocks-1,0134375,dcn_top,clock slew (diagnosis),,,,,,,,"the flow's STA on top-final-14 and its extraction, SS and FF, 3 threads: the clock pins of the top's macros at 37.6 ps at most (u_acc0/u_ram/wclk), the four slices' core_clk pins 24.0 to 28.0 ps; the slices' own SRAM clock pins are inside the slice and read 99.3 ps at SS in flat-timing-12"
+bench-abort-1,5dfb30b,dcn_top,bench,,,,,,,,"signoff run --only design,bench with the locked testbench on release 1.1's RTL, 6 threads: BENCH FAIL in test=resets, reset_abort_cleared at core edge parity 1: STATUS reads 0x40, expected 0x00 under mask 0x73 (ABORTED set again over the W1C)"
+bench-abort-2,29e5fa2,dcn_top,bench,,,,,,,,"the same with the CSR mend (job_seen and bist_seen sample the busy levels only out of engine reset): bench 10 of 10 passed; make bench mutants at 3 threads: slice and top bench, coverage and mutants pass"
+slice-final-11,24f1c3e,dcn_slice,final,,,,0,0,,47999,"release 1.2's make signoff in a fresh clone of 24f1c3e, 12 threads, from 17:36 UTC: the slice's RTL, constraints and scripts as release 1.1's; slew stage split u_bank0/net16998 as before; 0 markers; every figure as slice-final-10"
+slice-signoff-11,24f1c3e,dcn_slice,sign-off,17.6,0,5.2,,0,5634,37117,"SIGNOFF PASS 27 passed; bench, gatesim, mutants (90%/95%) and power read the new testbench; setup +17.6 SS, hold +22.9 SS +5.2 FF, worst slew 0.2857 ns SS, clock slew 32.2 ps TT, IR 0.174% VDD 0.133% VSS, 41.78 mW, all as slice-signoff-10; own checks pass (scan shift 4 chains, level figures SLVT 26.1%, IR hot spots)"
+top-final-15,24f1c3e,dcn_top,channels (stopped),5.1,0,9.2,0,179,,,"the same run's top on slice-final-11's views: global route setup +5.06 hold +9.20 ps on the estimate; detailed route 0 markers; hold stage put in 38 buffers (worst -14.7 ps at u_passthrough/west_data[80]) and left 180 router markers, so it passed the routed database on unrepaired; channel stage stopped on 179 markers (metal spacing between rails and the pin vias of clock nets with the double-spacing rule), and with it make signoff"
+top-eco-probe-1,24f1c3e,dcn_top,route (diagnosis),,,,,176,,,"an ECO session on top-final-15's route-repair database that changes nothing (fill out, incremental global route, detailed route, one round), 4 threads: 176 markers, metal spacing on M1 and M2 between rails and clock nets' pin vias"
+top-eco-probe-2,24f1c3e,dcn_top,route (diagnosis),,,,,0,,,"the same with the non-default rule taken off its 79 nets, 4 threads: 0 markers through 80% of the first round, where it was stopped"
+top-final-16,e2928f2,dcn_top,final,,,,0,0,,18916,"top-final-15's route-repair database through the hold, channel, closure, final, GDS and view stages of e2928f2 (clock nets' rule cleared in ECO routes), 12 threads: hold stage 38 buffers, 0 markers; channel stage 514 legs, 0 markers; closure round 1 moved 7 of 8 far clock sinks and put 5 hold buffers before endpoints that repair left (83 cells added), round 2 added 3 cells; 0 router markers; layout picture doc/images/dcn_top_compact_final.png"
+top-signoff-12,e2928f2,dcn_top,sign-off,10.6,0,5.5,,5389,2502,10636,"SIGNOFF OPEN 27 passed; open drc:rule/M4.W.3 (tool row, 5,389 markers in 185 of 924 windows, all on slice SRAM pins); setup +10.6 SS (u_csr/start_pulse to s_tile_tready), hold +6.7 SS +5.5 FF; no pin over 0.32 ns, worst input24/A 0.2812 ns SS; clock slew 40.8 ps TT; IR 1.004% VDD 0.956% VSS; 197.88 mW; mutants 90%/85%; own checks: scan shift (21 chains), four-state reset, level figures (SLVT 13.0%, channels 11.26 um, no cell inside), IR hot spots pass; drc_memory_pins.py of e2928f2 failed on the 296,848 markers of the 18 rules that sign-off does not judge, and f66d005's passes (5,389 of 5,389 on SRAM pins)"
+flat-timing-13,e2928f2,both,flat timing,10.6,0,5.2,,,,,"on slice-signoff-11 and top-signoff-12: FLAT TIMING PASS; func SS setup +10.6 hold +6.7, FF hold +5.2, shift FF hold +5.7, no pin over the slew limit; register clock pins 51.9 ps at SS and 35.8 ps at FF (u_bist_ctrl/u_march_acc1/check_value), slice SRAM clock pins 99.3 ps SS and 86.5 ps FF (not judged); between the clocks, func SS: axil_clk to core_clk setup +10.6 hold +194.8, core_clk to axil_clk setup +508.4 hold +24.6; func FF: +291.1, +66.6, +690.5, +37.1 ps"
+slice-release-4,e2928f2,dcn_slice,sign-off,17.6,0,5.2,,0,5634,37117,"signoff run --release from the working copy on release 1.2's build (slice-final-11): SIGNOFF PASS 29 passed (lock and record pass)"
