@@ -8,10 +8,10 @@ the east through it. This document gives what you need for that, and states wher
 estimate or on a run that does not yet pass sign-off.
 
 Every figure names the run that made it (the run records and the table of runs in ``runs/``). These notes
-describe release 1.1, the compact outline. Its hand-off comes from the databases of its ``make signoff`` from a
-clean checkout, slice-final-10 and top-final-14 (*Release 1.1*): the slice passes sign-off (slice-signoff-10),
-and the top's run top-signoff-11 ends on the one open item of ``signoff/pending``, a DRC row that the sign-off
-tool can't judge at the top. Release 1.0's block, 375 x 275 um, differs in the figures listed at the end.
+describe release 1.2, the compact outline. Its hand-off comes from the databases of its release run,
+slice-final-11 and top-final-16 (*Release 1.2*): the slice passes sign-off (slice-signoff-11), and the top's run
+top-signoff-12 ends on the one open item of ``signoff/pending``, a DRC rule that the sign-off tool can't judge
+at the top. Release 1.0's block, 375 x 275 um, differs in the figures listed at the end.
 
 Hand-off views
 --------------
@@ -96,7 +96,7 @@ M9 for its supply mesh. The slices use M1 to M6 inside.
 
 The north and south pins lie within the spine, between the slices. ``core_clk`` and ``axil_clk`` are
 placed by the floorplan near the middle of the spine's north edge on M5 (x = 162.348 and 162.540 um in run
-top-final-14), each with a free track on either side, because the clock tree gives each root net a double
+top-final-16), each with a free track on either side, because the clock tree gives each root net a double
 spacing rule up to the die's edge. The pass-through pins lie at the
 latitude of the channel between the two slice rows, on M4 and M6, on two tracks of every three.
 
@@ -115,12 +115,14 @@ every bump as an ideal source at the supply on the M9 strap under its pad.
      - run
    * - ``dcn_slice``, each copy
      - 41.78 mW, of which the SRAMs 15.93 mW
-     - slice-signoff-10
+     - slice-signoff-11
    * - ``dcn_top`` with its four slices
-     - 194.87 mW, 278.4 mA a rail (27.8 mW outside the slices)
-     - top-signoff-11
+     - 197.88 mW, 282.7 mA a rail (30.8 mW outside the slices)
+     - top-signoff-12
 
-``bump_currents.csv`` gives each bump's share of those 278.4 mA. In run top-signoff-11 the most loaded
+The virus load toggles every lane and MAC on random data, accesses every SRAM in every cycle and inverts every
+bit of the pass-through at every edge. ``bump_currents.csv`` gives each bump's share of those 282.7 mA. In run
+top-signoff-12 the most loaded
 bumps sit beside the slices' supply pins and carry 22.1 mA (VDD at (250, 100)) and 21.6 mA (VSS at (75, 75)),
 and the least loaded are corner bumps whose pads lie mostly off the die, down to 0.18 mA (VSS at (325, 275))
 (*IR drop analysis*, Compact outline).
@@ -128,22 +130,43 @@ and the least loaded are corner bumps whose pads lie mostly off the die, down to
 The specification allows a static drop of 3% per rail at 1.25 times the virus power, and shares it between
 the levels as 0.5% for a slice and 1.9% for the top at the virus power, since their drops add:
 (0.5 + 1.9) x 1.25 = 3.0%. The block uses the whole 3%, so none of it is left for the chip's grid, bumps and
-package above the M9 straps. Budget their drop on top of the block's, at 278.4 mA a rail and 1.25 times that
-under the virus load. Run slice-signoff-10 read 0.174% on VDD and 0.133% on VSS against the slice's 0.5%,
-and run top-signoff-11 read 0.955% on VDD and 0.953% on VSS against the top's 1.9%, so both levels meet their
+package above the M9 straps. Budget their drop on top of the block's, at 282.7 mA a rail and 1.25 times that
+under the virus load. Run slice-signoff-11 read 0.174% on VDD and 0.133% on VSS against the slice's 0.5%,
+and run top-signoff-12 read 1.004% on VDD and 0.956% on VSS against the top's 1.9%, so both levels meet their
 shares (*IR drop analysis* gives the hot spots).
 
 Clocks
 ------
 
-Drive ``axil_clk`` from ``core_clk``'s source divided by two, with rising edges aligned. The block times
-paths between the two clocks as synchronous and has no synchronizer between them, so the skew between the
-two clock pins comes straight off those paths. In shift mode both clocks run at 10 ns, in phase.
+Drive ``axil_clk`` from ``core_clk``'s source divided by two, with rising edges aligned at the block's pins.
+Balance ``axil_clk`` to the arrival of ``core_clk`` at the pins, not to its own mean arrival in the table below.
+The block times every path between the two clocks as synchronous, with the edges aligned at the pins and no
+synchronizer: START and BIST_START into the engine, STATUS, ISSUE_CYCLES and BIST_FAIL back, and the START
+pulse to ``s_tile_tready``. Any skew between the two pins comes straight off those paths, and the Liberty
+views do not hold them, so a timing run on the views alone shows nothing. A tree that balances each clock to
+its own mean arrival, as a clock tree tool does with a hard macro's Liberty latencies, drives ``axil_clk``
+about 52 ps ahead of ``core_clk`` at SS in this release. In shift mode both clocks run at 10 ns, in phase.
+
+The skew allowed at the pins comes from the worst setup and hold slack of the paths between the clocks on the
+final databases, in both modes (flat-timing-13). Each slack already carries the constraints' uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``axil_clk`` later than ``core_clk``, at most
+     - ``axil_clk`` earlier than ``core_clk``, at most
+   * - SS
+     - 10.6 ps (setup, ``u_csr/start_pulse`` to ``s_tile_tready``)
+     - 194.8 ps (hold, ``axil_clk`` into ``core_clk``)
+   * - FF
+     - 37.1 ps (hold, ``u_job_control/issue_count`` to ``u_csr/issue_cycles``)
+     - 66.6 ps (hold, ``u_csr/strips_m1`` to ``u_job_control/job_strips_m1``)
 
 Balance the chip's tree so that the edge at ``core_clk`` arrives ahead of your registers by the block's
 clock latency. Every port budget below counts from the mean clock arrival at the block's registers, which
-sign-off measures. Run top-signoff-11 gives a clock latency of 611.9 ps at SS (the later of the two clocks'
-mean arrivals) and a skew of 76.5 ps. The slice's own run slice-signoff-10 gives 291.4 ps and 54.8 ps at SS,
+sign-off measures. Run top-signoff-12 gives a clock latency of 599.1 ps at SS (the later of the two clocks'
+mean arrivals) and a skew of 54.3 ps. The slice's own run slice-signoff-11 gives 291.4 ps and 54.8 ps at SS,
 and the top's tree is balanced to the slice's Liberty latency.
 
 .. list-table::
@@ -154,31 +177,31 @@ and the top's tree is balanced to the slice's Liberty latency.
      - mean arrival at the registers (ps)
      - delay of the constraints' BUFx2 driver at the pin (ps)
    * - ``core_clk``, SS
-     - 380.6, 505.6
-     - 527.1
-     - 44.5
+     - 411.4, 543.0
+     - 546.6
+     - 39.1
    * - ``core_clk``, TT
-     - 297.9, 391.0
-     - 391.1
-     - 26.8
+     - 317.7, 415.1
+     - 409.8
+     - 28.3
    * - ``core_clk``, FF
-     - 249.0, 325.7
-     - 316.1
-     - 18.3
+     - 263.0, 343.1
+     - 333.6
+     - 22.4
    * - ``axil_clk``, SS
-     - 552.8, 653.3
-     - 611.9
-     - 13.1
+     - 545.5, 607.8
+     - 599.1
+     - 14.2
    * - ``axil_clk``, TT
-     - 398.8, 470.1
-     - 442.1
-     - 9.6
+     - 398.7, 436.2
+     - 433.7
+     - 10.3
    * - ``axil_clk``, FF
-     - 308.3, 363.3
-     - 343.0
-     - 7.5
+     - 312.2, 336.0
+     - 337.0
+     - 8.1
 
-The Liberty figures come from the views of top-final-14 and the mean arrivals from run top-signoff-11; the
+The Liberty figures come from the views of top-final-16 and the mean arrivals from run top-signoff-12; the
 driver's delay is the ``(in)`` step of the clock port in the run's setup report. The
 two count from different edges. The views were written from constraints without port drivers and without
 the 5% derates, so their clock tree paths run from an ideal edge at the pin to the earliest and the latest
@@ -192,8 +215,9 @@ The views' clock tree paths are rewritten in the view stage. OpenSTA's model wri
 the latest sink by their latency with a slice's own insertion counted, but wrote the chosen slice pin's
 arrival without it, so that the views of the candidate before, top-final-10, gave ``core_clk`` a minimum
 of 480.2 ps and a maximum of 264.0 ps at SS (run record *Clock latency in the top's timing views*). Balance
-the chip's tree to the mean arrivals of this table, with your own driver's delay in place of the BUFx2's,
-and check it with a flat analysis that reads the slices' SPEF.
+the chip's ``core_clk`` tree to the ``core_clk`` mean arrival of this table, with your own driver's delay in
+place of the BUFx2's, drive ``axil_clk`` with its edge aligned to ``core_clk``'s at the pins, within the skew
+allowed above, and check both with a flat analysis that reads the slices' SPEF.
 
 Port budgets
 ------------
@@ -259,8 +283,8 @@ through their inverting output, so a chain may invert its data, and ``tests/scan
 chain's length and polarity. Each slice's four chains hold 735, 735, 734 and 734 flops, and the top's own
 five chains hold 142 flops on ``axil_clk`` (chain 16) and 609, 608, 608 and 608 on ``core_clk`` (chains 17
 to 20), since each runs in one clock domain. No chain is longer than a slice's 735 flops. The scan shift
-simulation flushed every chain of the final netlists of slice-final-10 and top-final-14 with these lengths
-in the release run (*Release 1.1*). Hold both scan controls low in
+simulation flushed every chain of the final netlists of slice-final-11 and top-final-16 with these lengths
+in the release run (*Release 1.2*). Hold both scan controls low in
 functional operation.
 
 The memory BIST runs March C- on all 24 SRAMs at once. Start it with CONTROL.BIST_START over the AXI4-Lite
@@ -275,12 +299,12 @@ Estimates and open items
   at SS and FF, and their power counts at the larger of their Liberty power and the specification's
   estimate. Power, IR drop and the SRAM paths' timing are therefore estimates.
 - The bump model is ideal sources under 16 um pads. Package and bump resistance are not modelled.
-- The top's sign-off (top-signoff-11) leaves one item open: 5,727 DRC markers on the slices' SRAM pin pads,
-  which the tool reports at the top alone (``scripts/drc_memory_pins.py`` finds every one on such a pad).
+- The top's sign-off (top-signoff-12) leaves one item open: 5,389 M4.W.3 markers on the slices' SRAM pin
+  pads, which the tool reports at the top alone (``scripts/drc_memory_pins.py`` finds every one on such a pad).
   Setup, hold, slew, clocks, IR drop, routing and LVS pass, and flat timing passes across the hierarchy
-  (flat-timing-12). ``signoff/pending`` lists the open item.
+  (flat-timing-13). ``signoff/pending`` lists the open item.
 - Flat timing reads the slice SRAMs' clock pins at 99.3 ps at SS and 86.5 ps at FF; sign-off's clock slew
-  check, which the registers pass at 36.4 ps at TT, leaves macro pins out.
+  check, which the registers pass at 40.8 ps at TT, leaves macro pins out.
 
 Release 1.0's block
 -------------------

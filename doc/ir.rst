@@ -3,7 +3,8 @@ IR drop analysis
 
 The static drop of both supply nets is signed off at each level under the power-virus load, in which every
 lane and MAC toggles on random data, every SRAM is accessed in every cycle and the pass-through bus toggles
-in every cycle. The activity comes from the testbench's virus window (``test=workload``, 1,072 to 7,200 ns),
+in every cycle. The activity comes from the testbench's virus window (``test=workload``, 1,072 to 7,200 ns), in
+which the testbench inverts every bit of ``pt_in_data`` and ``pt_in_valid`` at every ``core_clk`` edge,
 and the power from the final netlist with its extracted parasitics at TT and 0.7 V. Sign-off's ir check
 solves the grid of each net from that power. This document gives the method, the shares of the two levels,
 and the hot spots before and after they were cleared.
@@ -548,7 +549,9 @@ Compact outline
 ---------------
 
 Release 1.1's run (*Release 1.1*: slice-signoff-10 and top-signoff-11, on the final databases of its clean
-``make signoff``) gives these drops under the same load and method. The top has 42 bumps of each net on the
+``make signoff``) gives these drops under the same method. Its testbench drove random data on the
+pass-through in the virus window, so that each bit changed in about half the cycles, and the top's figures
+below rest on that lighter load (*Release 1.2* below gives the full one). The top has 42 bumps of each net on the
 325 x 275 um die against 48 on release 1.0's, and its worst drop fell from 1.116% to 0.955%. Each slice's centre
 line, where sign-off draws the slice's current, lies about 9 um from a bump column of one net and 16 um from one
 of the other, where release 1.0's lay on a column of one net and 25 um from the other. The slice's drop is as in
@@ -664,6 +667,88 @@ least 0.18 mA at (325, 275) um (``bump_currents.csv`` of the hand-off).
 .. figure:: images/ir_dcn_top_VDD_top-signoff-11.png
 
    VDD drop of the compact top, release run top-signoff-11
+
+Release 1.2
+-----------
+
+Release 1.2's run (slice-signoff-11 and top-signoff-12, *Release 1.2*) is the one signed off under the full load,
+with the pass-through inverted at every edge of the virus window. The slice holds no part of the bus, and its
+netlist, layout, power and drops equal release 1.1's (0.174% on VDD, 0.133% on VSS, with the same hot spots as
+above). The top draws 197.88 mW with its slices, against 194.87 mW with the random bus, and its worst drop moved
+from the slices' supply pins to the east port buffers of the bus and the buffers beside its second stage, at the spine's
+east side in bump cell 3,2. Both nets stay inside the top's 1.9% share, so no hot spot was cleared and the grid
+is unchanged. These are the ten worst of each net as ``scripts/ir_hotspots.py`` printed them in the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - net
+     - share
+     - worst drop
+     - run
+   * - ``dcn_slice``
+     - VDD
+     - 0.5%
+     - 0.174%
+     - slice-signoff-11
+   * - ``dcn_slice``
+     - VSS
+     - 0.5%
+     - 0.133%
+     - slice-signoff-11
+   * - ``dcn_top``
+     - VDD
+     - 1.9%
+     - 1.004%
+     - top-signoff-12
+   * - ``dcn_top``
+     - VSS
+     - 1.9%
+     - 0.956%
+     - top-signoff-12
+
+dcn_top VDD:
+
+.. code-block:: text
+
+   VDD: 10 worst hot spots, at least 5 um apart
+     rank      x um      y um   drop mV   drop %  bump cell  instance
+        1    188.51    130.95     7.030    1.004     3,2     output1130
+        2     65.88     66.18     6.689    0.956     1,1     u_slice2
+        3    259.09     66.18     6.626    0.947     5,1     u_slice3
+        4    259.09    208.65     6.503    0.929     5,4     u_slice1
+        5     65.88    208.65     6.478    0.925     1,4     u_slice0
+        6    193.91    134.19     6.440    0.920     3,2     u_passthrough/place8162
+        7    188.51    125.55     6.307    0.901     3,2     output1166
+        8    188.95    136.35     6.297    0.900     3,2     output930
+        9    187.03     75.17     5.651    0.807     3,1     u_acc0/u_ram
+       10    187.03     25.15     5.571    0.796     3,0     u_acc1/u_ram
+
+dcn_top VSS:
+
+.. code-block:: text
+
+   VSS: 10 worst hot spots, at least 5 um apart
+     rank      x um      y um   drop mV   drop %  bump cell  instance
+        1    188.95    143.10     6.694    0.956     3,2     output1008
+        2    259.09    208.26     6.671    0.953     5,4     u_slice1
+        3     65.88    208.26     6.361    0.909     1,4     u_slice0
+        4    259.09     66.56     6.341    0.906     5,1     u_slice3
+        5     65.88     66.56     6.156    0.879     1,1     u_slice2
+        6    188.95    148.50     5.974    0.853     3,2     output1070
+        7    188.95    137.70     5.807    0.830     3,2     output946
+        8    193.91    140.40     5.791    0.827     3,2     u_passthrough/place8151
+        9    193.91    134.46     5.543    0.792     3,2     u_passthrough/place8162
+       10    182.25    142.02     4.758    0.680     3,2     clkbuf_leaf_3_core_clk
+
+In run top-signoff-12 the 42 bumps of each net carry 282.7 mA. The most loaded VDD bump carries 22.1 mA at
+(250, 100) um and the least 0.25 mA at (0, 0) um, and the most loaded VSS bump 21.6 mA at (75, 75) um and the
+least 0.18 mA at (325, 275) um (``bump_currents.csv`` of the hand-off).
+
+.. figure:: images/ir_dcn_top_VDD_top-signoff-12.png
+
+   VDD drop of the top, release run top-signoff-12
 
 Estimates
 ---------

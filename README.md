@@ -6,40 +6,45 @@ and returns 32-bit sums. It is built in ASAP7 for 1.0 GHz at the slow corner as 
 with four hardened slices, `dcn_slice`, and 24 SRAM macros. Its main sign-off item is static IR drop under
 a power-virus load.
 
-**Release 1.1 is commit b6d402d**, the compact outline (325 x 275 um, slices at 54%, `runs/compact_outline.rst`),
-which `make signoff` builds by default. One `make signoff` ran uninterrupted from a clean checkout of b6d402d
-(3 h 23 min on 12 threads, `doc/release.rst`, section Release 1.1). The slice is **signed off**: run slice-signoff-10 gives SIGNOFF PASS with all 27 checks that apply outside the working copy, and `signoff run --release` from the working copy gives SIGNOFF PASS with 29 checks (slice-release-3). The top's sign-off (top-signoff-11) passes 27 checks and leaves one item open, the DRC tool row below; `--release` gives SIGNOFF FAIL on that item alone, with 29 checks passed (top-release-4). Every project check passes on the final databases, flat timing among them (flat-timing-12), and the hand-off is written with its manifest.
+**Release 1.2 is the working copy's run of commits 24f1c3e to f66d005** (`doc/release.rst`, section Release 1.2):
+release 1.1's compact outline (325 x 275 um, slices at 54%) with one ABORTED per engine reset, a power virus that
+toggles the pass-through in every cycle, a DRC pending row keyed to its one rule and the top laid out again.
+`make signoff` ran from a clean clone of 24f1c3e; the top's channel stage stopped on router markers that an ECO
+session reads at the clock nets' pin vias, and the top resumed from its route-repair database at e2928f2, which
+clears the clock nets' spacing rule in ECO routes (`runs/release_1_2.rst`). This is not one uninterrupted run at
+one commit. The slice is **signed off**: slice-signoff-11 gives SIGNOFF PASS with 27 checks, and `--release` from
+the working copy SIGNOFF PASS with 29 (slice-release-4). The top's sign-off (top-signoff-12) passes 27 checks and
+leaves one item open, the M4.W.3 tool row below. Every project check passes on the final databases, flat timing
+among them (flat-timing-13).
 
 ![dcn_top of the compact outline, routed, with its four slices drawn in place](doc/images/dcn_top_compact_final.png)
 
-*The routed top of release 1.1 (run top-final-14, 325 x 275 um) with each slice's final placement (run
-slice-final-10) drawn in place: SRAMs red, standard cells blue, channels and the slices' bank pin channels
+*The routed top of release 1.2 (run top-final-16, 325 x 275 um) with each slice's final placement (run
+slice-final-11) drawn in place: SRAMs red, standard cells blue, channels and the slices' bank pin channels
 yellow. Drawn by `scripts/layout_picture.py`.*
 
-| target | specification | release 1.1 | run |
+| target | specification | release 1.2 | run |
 |---|---|---|---|
-| core_clk at SS, func | 1.0 GHz | slice +17.6 ps; top +15.0 ps; flat +15.0 ps | slice-signoff-10, top-signoff-11, flat-timing-12 |
-| hold | 0 ps or more | slice +22.9 ps at SS, +5.2 ps at FF; top +9.7 ps at SS, +4.9 ps at FF; flat +4.9 ps at FF | slice-signoff-10, top-signoff-11, flat-timing-12 |
-| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.174% VDD, 0.133% VSS; top 0.955% VDD, 0.953% VSS | slice-signoff-10, top-signoff-11 |
-| power at the virus load | estimate | slice 41.78 mW; top with slices 194.87 mW | slice-signoff-10, top-signoff-11 |
-| slew | 0.32 ns | slice worst 0.2857 ns at SS; top no pin over the limit, the pass-through legs included: worst input121/A 0.2814 ns at SS | slice-signoff-10, top-signoff-11 |
-| clock slew | 60 ps (5 ps margin asked at every corner) | slice 32.2 ps at TT; top 36.4 ps at TT; registers across the hierarchy 46.9 ps at SS and 31.6 ps at FF; the top's macro clock pins 37.6 ps at most; slice SRAM clock pins 99.3 ps at SS (not judged) | slice-signoff-10, top-signoff-11, flat-timing-12, top-macro-clocks-1 |
-| routing, DRC, LVS | clean | slice clean; top routing and LVS clean, 5,727 DRC markers inside the slices (tool limit) | slice-signoff-10, top-signoff-11 |
+| core_clk at SS, func | 1.0 GHz | slice +17.6 ps; top +10.6 ps; flat +10.6 ps | slice-signoff-11, top-signoff-12, flat-timing-13 |
+| hold | 0 ps or more | slice +22.9 ps at SS, +5.2 ps at FF; top +6.7 ps at SS, +5.5 ps at FF; flat +5.2 ps at FF | slice-signoff-11, top-signoff-12, flat-timing-13 |
+| static IR drop | 0.5% slice, 1.9% top at virus power | slice 0.174% VDD, 0.133% VSS; top 1.004% VDD, 0.956% VSS | slice-signoff-11, top-signoff-12 |
+| power at the virus load | estimate | slice 41.78 mW; top with slices 197.88 mW | slice-signoff-11, top-signoff-12 |
+| slew | 0.32 ns | slice worst 0.2857 ns at SS; top no pin over the limit, the pass-through legs included: worst input24/A 0.2812 ns at SS | slice-signoff-11, top-signoff-12 |
+| clock slew | 60 ps (5 ps margin asked at every corner) | slice 32.2 ps at TT; top 40.8 ps at TT; registers across the hierarchy 51.9 ps at SS and 35.8 ps at FF; slice SRAM clock pins 99.3 ps at SS (not judged) | slice-signoff-11, top-signoff-12, flat-timing-13 |
+| routing, DRC, LVS | clean | slice clean; top routing and LVS clean, 5,389 DRC markers inside the slices (tool limit) | slice-signoff-11, top-signoff-12 |
 | outline | die 325 x 275 um, slice at 51 to 54% | die 325 x 275 um, slice 129.6 x 130.7 um at 54%, legs 136 um | `runs/compact_outline.rst` |
-| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,672 synthesized; 47,999 and 18,757 placed | slice-signoff-10, top-signoff-11 |
+| cells | slice 26,000 (ceiling 52,000), top 16,000 | slice 37,117 and top 10,636 synthesized; 47,999 and 18,916 placed | slice-signoff-11, top-signoff-12 |
 | scan chains | no chain longer than a slice's | slices 735 to 734, top 142, 609, 608, 608, 608; the scan shift simulation passes through all 21 | release run |
 
-Closed in release 1.1: setup and hold in both modes at both levels and across the hierarchy, the pass-through
-legs' slew (release 1.0's open item), the slice's slew, clocks (the closure's last round found no register of
-a register leaf more than 40 um from its buffer), IR drop at both levels, routing, LVS, the slice's DRC, structure, crossings, equivalence, the bench and
-mutants, scan, BIST and the four-state reset on the final netlists, and the hand-off. Open: the top's DRC tool
-row. Weaknesses, among them the slice SRAMs' clock pins over 60 ps at SS and the mutants that survive a locked
-bench, are in `doc/release.rst`, section Release 1.1.
+Open: the top's DRC tool row. Weaknesses, among them the slice SRAMs' clock pins over 60 ps at SS, the
+surviving mutants of a locked bench and a top setup margin of 10.6 ps on the path from the START pulse to
+`s_tile_tready`, are in `doc/release.rst`, section Release 1.2. The skew allowed between the `core_clk` and
+`axil_clk` pins is in `doc/integration.rst`, section Clocks.
 
-Records of release 1.1: `runs/compact_outline.rst` (the outline's derivation, its global-route judgement and
-the clean runs), `runs/compact_closure.rst` (the slice's split select net, the hold that repair read as met on a
-wire load model, the far registers of balancing buffers), `doc/ir.rst` (drops and hot spots) and
-`doc/integration.rst` (the compact block's pins, bumps, clocks and budgets).
+**Release 1.1 is commit b6d402d**, the compact outline's first release, from one uninterrupted `make signoff`
+(3 h 23 min on 12 threads): slice SIGNOFF PASS (slice-signoff-10), top SIGNOFF OPEN on the DRC tool row alone
+(top-signoff-11), with a power virus that drove random data on the pass-through. Its figures are in
+`doc/release.rst`, section Release 1.1. Records: `runs/compact_outline.rst` and `runs/compact_closure.rst`.
 
 **Release 1.0 is commit abf3f75** (`doc/release.rst`) and is built with `make signoff OUTLINE=1.0`. Its figures
 follow.
@@ -100,11 +105,12 @@ method and hot spots are in `doc/ir.rst`, the integrator's notes in `doc/integra
 
 One item stands in for a sign-off check that can't serve the design: at the top, sign-off draws LEF pins
 only for the SRAMs placed at that level, so the via pads on the slice SRAMs' pins read as width faults
-inside each slice. The pending row starts with 'tool:', and `scripts/drc_memory_pins.py` checks that every
-such marker lies on an SRAM pin of a slice.
+inside each slice. The pending row, keyed to that rule alone (`dcn_top:drc:rule/M4.W.3`), starts with 'tool:',
+and `scripts/drc_memory_pins.py` checks that every such marker lies on an SRAM pin of a slice and fails on a
+marker of any other rule that sign-off judges.
 
 The project's own checks cover what the sign-off command doesn't: a scan shift simulation through every
-chain, a four-state reset simulation of the final netlists in Icarus, flat timing and slew across the
+chain, a four-state reset simulation of the final netlists in Icarus, flat timing, slew and the slack between the two clocks across the
 hierarchy in sta, the level figures (SLVT share, channels, clock insertion and skew), the ten worst IR hot spots, the bump
 map, the floorplan check, the DRC markers on slice SRAM pins, and the clock tree paths of each timing view.
 
