@@ -1,3 +1,142 @@
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's compact outline with four changes: one engine reset sets STATUS.ABORTED once at
+either phase of its assertion, the power virus inverts the pass-through at every ``core_clk`` edge of its
+window, the top's DRC pending row covers the one rule that the sign-off tool can't judge at the top, and the
+integration notes give the skew allowed between the two clock pins. The interface document also states the
+edges of STATUS and the rules that it had left open. The top was laid out again from the changed RTL. The
+slice's RTL and scripts are release 1.1's, and its netlist, layout and figures came out the same.
+
+``make signoff`` ran in a fresh clone of ``24f1c3e`` (12 threads, from 17:36 UTC on 2026-12-26). The slice was
+built and signed off, and its own checks passed. The top's channel stage stopped at 20:58 on 179 router
+markers, which an ECO session reads at the pin vias of the clock nets that carry the tree's double-spacing
+rule. The clone was pulled to ``e2928f2``, which clears that rule in the top's ECO routes, and the top resumed
+from its route-repair database with the remaining steps of ``make signoff`` in order, done at 22:19. One of
+them, ``scripts/drc_memory_pins.py``, failed on the markers of rules that sign-off does not judge, and the
+script of ``f66d005`` passes on the same files. The release is therefore not one uninterrupted run at one
+commit (*Release 1.2: one abort per engine reset, the virus's pass-through*, Release run).
+
+Commit and runs
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commits
+     - ``24f1c3e`` (slice, and the top to its route-repair database), ``e2928f2`` (the top from its hold stage,
+       its sign-off and own checks), ``f66d005`` (``drc_memory_pins.py``)
+   * - slice final database
+     - slice-final-11
+   * - top final database
+     - top-final-16 (top-final-15 stopped in the channel stage)
+   * - slice sign-off
+     - slice-signoff-11, and the same database under ``--release`` (slice-release-4)
+   * - top sign-off
+     - top-signoff-12, and the same database under ``--release`` (top-release-5)
+   * - flat timing
+     - flat-timing-13
+   * - hand-off
+     - ``build/handoff/manifest.csv`` names slice-final-11, top-final-16 or top-signoff-12 and the commit of
+       every file; written from the working copy with this run's rows in the runs table, on the run's ``build/``
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - verdict
+   * - ``dcn_slice``
+     - ``signoff run signoff/dcn_slice.toml``, run slice-signoff-11 (in the clone, so without the lock check)
+     - ``SIGNOFF PASS dcn_slice: 27 passed``
+   * - ``dcn_slice``
+     - ``signoff run signoff/dcn_slice.toml --release``, run slice-release-4, from the working copy
+     - ``SIGNOFF PASS dcn_slice: 29 passed`` (lock and record pass)
+   * - ``dcn_top``
+     - ``signoff run signoff/dcn_top.toml -D outline=compact``, run top-signoff-12 (in the clone)
+     - ``SIGNOFF OPEN dcn_top (not signed off): 27 passed; open: drc``
+   * - ``dcn_top``
+     - ``signoff run signoff/dcn_top.toml -D outline=compact --release``, run top-release-5, from the working copy
+     - ``SIGNOFF FAIL dcn_top (not signed off): 29 passed; failed: drc`` (lock and record pass)
+
+The top's one open item is the M4.W.3 tool row, which the release bars do not admit, so its ``--release`` run
+fails on that item alone, as release 1.1's did.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (slice-signoff-11, top-signoff-12)
+     - release 1.1 (slice-signoff-10, top-signoff-11)
+   * - pass-through in the virus window
+     - every bit inverted at every edge
+     - random data, each bit changing in about half the cycles
+   * - power at the virus load, slice / top; current per rail
+     - 41.78 / 197.88 mW; 282.7 mA
+     - 41.78 / 194.87 mW; 278.4 mA
+   * - IR drop at virus power, slice / top (worse net)
+     - 0.174% / 1.004% (VDD, at the second stage's east port buffers)
+     - 0.174% / 0.955% (VDD, at ``u_slice2``)
+   * - setup at SS, slice / top
+     - +17.6 / +10.6 ps
+     - +17.6 / +15.0 ps
+   * - hold at FF, slice / top
+     - +5.2 / +5.5 ps
+     - +5.2 / +4.9 ps
+   * - slew, worst pin at SS, slice / top
+     - 0.2857 / 0.2812 ns (``input24/A``)
+     - 0.2857 / 0.2814 ns (``input121/A``)
+   * - clock slew at TT, slice / top
+     - 32.2 / 40.8 ps
+     - 32.2 / 36.4 ps
+   * - register clock slew across the hierarchy, SS / FF (flat timing)
+     - 51.9 / 35.8 ps (flat-timing-13)
+     - 46.9 / 31.6 ps (flat-timing-12)
+   * - top cells, synthesized / placed
+     - 10,636 / 18,916
+     - 10,672 / 18,757
+   * - skew allowed at the clock pins, ``axil_clk`` later / earlier than ``core_clk``
+     - 10.6 / 66.6 ps over SS and FF (flat-timing-13)
+     - not measured
+   * - DRC markers on slice SRAM pins at the top (tool row)
+     - 5,389 in the 185 of 924 windows that the deck ran on
+     - 5,727
+
+Open items
+----------
+
+The one row of ``signoff/pending``, ``dcn_top:drc:rule/M4.W.3``: 5,389 M4.W.3 markers at the top, every one on a
+slice's via pad over an M4 pin of the slice's SRAMs, which have no layout. Sign-off draws LEF pins only for the
+black boxes placed at the level that it checks, so at the top each pad stands alone; the slice's own run draws
+the pins and passes. ``scripts/drc_memory_pins.py`` finds 5,389 of 5,389 on such a pin and fails on a marker of
+any other rule that sign-off judges. The row was tried again in top-signoff-12 with signoff 1.6d.
+
+Weaknesses
+----------
+
+- The top's setup margin is 10.6 ps at SS, on the path from ``u_csr/start_pulse`` to ``s_tile_tready``, so
+  ``axil_clk`` may arrive at most 10.6 ps after ``core_clk`` at the pins (*Integration notes*, Clocks).
+- Register clock pins reach 51.9 ps at SS in flat timing (``u_bist_ctrl/u_march_acc1/check_value``, 40.5 um from
+  its buffer with no ``core_clk`` leaf within reach), inside the 5 ps margin under 60 ps. The slice SRAMs' clock
+  pins read 99.3 ps at SS and 86.5 ps at FF, as in release 1.1; sign-off's clock slew check leaves macro pins out.
+- Hold at FF has 5.5 ps to spare at the top and 5.2 ps in the slice.
+- The top's ECO routes use the default spacing on the clock nets' pin vias and on any clock wire that they route
+  again. The rule deck passes them, but the double spacing that the tree asked for is not checked after the
+  route stage.
+- Sign-off's mutants check passes at both levels (slice 90% and 95%, top 90% and 85%) and names survivors that
+  stay without a better test, since the bench is locked. Among the top's is the CSR's ``bist_ended`` condition
+  on BIST_FAIL, whose unchanged value during a BIST the interface now states.
+- The slice's equivalence check rests 39 of 9,415 compare points on random cycles, the top's 1 of 9,534.
+- The release is not one uninterrupted ``make signoff`` at one commit, and repeats exactly only at 12 threads.
+
 Release 1.1
 ===========
 

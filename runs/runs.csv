@@ -152,3 +152,4 @@ top-final-16,e2928f2,dcn_top,final,,,,0,0,,18916,"top-final-15's route-repair da
 top-signoff-12,e2928f2,dcn_top,sign-off,10.6,0,5.5,,5389,2502,10636,"SIGNOFF OPEN 27 passed; open drc:rule/M4.W.3 (tool row, 5,389 markers in 185 of 924 windows, all on slice SRAM pins); setup +10.6 SS (u_csr/start_pulse to s_tile_tready), hold +6.7 SS +5.5 FF; no pin over 0.32 ns, worst input24/A 0.2812 ns SS; clock slew 40.8 ps TT; IR 1.004% VDD 0.956% VSS; 197.88 mW; mutants 90%/85%; own checks: scan shift (21 chains), four-state reset, level figures (SLVT 13.0%, channels 11.26 um, no cell inside), IR hot spots pass; drc_memory_pins.py of e2928f2 failed on the 296,848 markers of the 18 rules that sign-off does not judge, and f66d005's passes (5,389 of 5,389 on SRAM pins)"
 flat-timing-13,e2928f2,both,flat timing,10.6,0,5.2,,,,,"on slice-signoff-11 and top-signoff-12: FLAT TIMING PASS; func SS setup +10.6 hold +6.7, FF hold +5.2, shift FF hold +5.7, no pin over the slew limit; register clock pins 51.9 ps at SS and 35.8 ps at FF (u_bist_ctrl/u_march_acc1/check_value), slice SRAM clock pins 99.3 ps SS and 86.5 ps FF (not judged); between the clocks, func SS: axil_clk to core_clk setup +10.6 hold +194.8, core_clk to axil_clk setup +508.4 hold +24.6; func FF: +291.1, +66.6, +690.5, +37.1 ps"
 slice-release-4,e2928f2,dcn_slice,sign-off,17.6,0,5.2,,0,5634,37117,"signoff run --release from the working copy on release 1.2's build (slice-final-11): SIGNOFF PASS 29 passed (lock and record pass)"
+top-release-5,f66d005,dcn_top,sign-off,10.6,0,5.5,,5389,2502,10636,"signoff run --release -D outline=compact from the working copy on release 1.2's build (top-final-16): SIGNOFF FAIL 29 passed; failed drc, the M4.W.3 tool row, which the release bars do not admit as pending; lock and record pass"
