@@ -25,9 +25,10 @@ Commit and runs
 
    * - item
      - value
-   * - commits
-     - ``24f1c3e`` (slice, and the top to its route-repair database), ``e2928f2`` (the top from its hold stage,
-       its sign-off and own checks), ``f66d005`` (``drc_memory_pins.py``)
+   * - release commit
+     - ``f66d005``, whose flow and checks the run used in three parts: ``24f1c3e`` (the slice, and the top to its
+       route-repair database), ``e2928f2`` (the top from its hold stage, its sign-off and own checks) and
+       ``f66d005`` (``drc_memory_pins.py``); a clean ``make signoff`` of ``f66d005`` has not been run
    * - slice final database
      - slice-final-11
    * - top final database
