@@ -12,7 +12,7 @@ toggles the pass-through in every cycle, a DRC pending row keyed to its one rule
 `make signoff` ran from a clean clone of 24f1c3e; the top's channel stage stopped on router markers that an ECO
 session reads at the clock nets' pin vias, and the top resumed from its route-repair database at e2928f2, which
 clears the clock nets' spacing rule in ECO routes (`runs/release_1_2.rst`). This is not one uninterrupted run at
-one commit: f66d005 changes only the top's ECO stages and the DRC stand-in after 24f1c3e, so its `make signoff`
+one commit: after 24f1c3e, f66d005 changes only the top's ECO stages and two own checks, so its `make signoff`
 should give the same databases at 12 threads, but that has not been run. The slice is **signed off**: slice-signoff-11 gives SIGNOFF PASS with 27 checks, and `--release` from
 the working copy SIGNOFF PASS with 29 (slice-release-4). The top's sign-off (top-signoff-12) passes 27 checks and
 leaves one item open, the M4.W.3 tool row below. Every project check passes on the final databases, flat timing
