@@ -13,10 +13,12 @@ toggles the pass-through in every cycle, a DRC pending row keyed to its one rule
 session reads at the clock nets' pin vias, and the top resumed from its route-repair database at e2928f2, which
 clears the clock nets' spacing rule in ECO routes (`runs/release_1_2.rst`). This is not one uninterrupted run at
 one commit: after 24f1c3e, f66d005 changes only the top's ECO stages and two own checks, so its `make signoff`
-should give the same databases at 12 threads, but that has not been run. The slice is **signed off**: slice-signoff-11 gives SIGNOFF PASS with 27 checks, and `--release` from
-the working copy SIGNOFF PASS with 29 (slice-release-4). The top's sign-off (top-signoff-12) passes 27 checks and
-leaves one item open, the M4.W.3 tool row below. Every project check passes on the final databases, flat timing
-among them (flat-timing-13).
+should give the same databases at 12 threads, but that has not been run. The slice is **signed off**:
+slice-signoff-11 gives SIGNOFF PASS with 27 checks, and `--release` from the working copy SIGNOFF PASS with 29
+(slice-release-4). The top is **not signed off**: its sign-off (top-signoff-12) passes 27 checks and leaves one
+item open, the M4.W.3 tool row below, and `--release` gives SIGNOFF FAIL on that item alone, with 29 checks
+passed (top-release-5). Every project check passes on the final databases, flat timing among them
+(flat-timing-13), and the DRC stand-in in its f66d005 form.
 
 ![dcn_top of the compact outline, routed, with its four slices drawn in place](doc/images/dcn_top_compact_final.png)
 
